@@ -1,0 +1,38 @@
+// ============================================================================
+// fakeram7_128x64.v  Behavioural model of the 128x64 SRAM macro
+// ============================================================================
+
+module fakeram7_128x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [6:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] mem [0:127];
+
+  integer i;
+
+  // A write leaves rd_out unknown, as does an unknown pin
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0) begin
+      rd_out <= mem[addr_in];
+    end else if (ce_in !== 1'b0) begin
+      rd_out <= {64{1'bx}};
+      if (^addr_in === 1'bx) begin
+        if (we_in !== 1'b0) begin
+          for (i = 0; i < 128; i = i + 1) begin
+            mem[i] <= {64{1'bx}};
+          end
+        end
+      end else if (ce_in === 1'b1 && we_in === 1'b1) begin
+        mem[addr_in] <= wd_in;
+      end else if (we_in !== 1'b0) begin
+        mem[addr_in] <= {64{1'bx}};
+      end
+    end
+  end
+
+endmodule
