@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdu_cluster #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
