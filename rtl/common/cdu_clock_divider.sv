@@ -1,0 +1,48 @@
+// ============================================================================
+// cdu_clock_divider.sv  Divide-by-two clock with test bypass
+// ============================================================================
+
+module cdu_clock_divider (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_mode,
+  output logic divided_clk,
+  output logic phase
+);
+
+  logic reset_seen_n;
+  logic running;
+  logic divided;
+  logic test_mode_n;
+
+  always_ff @(posedge clk) begin
+    reset_seen_n <= reset_n;
+  end
+
+  assign running = reset_n | ~reset_seen_n;
+
+  // Cleared in the first cycle of a core reset only, so the clock never
+  // stops. Written with the clear in the else branch so that an unknown
+  // reset history at power-up also clears it in four-state simulation.
+  always_ff @(posedge clk) begin
+    if (running) begin
+      divided <= ~divided;
+    end else begin
+      divided <= 1'b0;
+    end
+  end
+
+  assign test_mode_n = ~test_mode;
+
+  // Y = clk when test_mode = 1, else the divided clock
+  AO22x1_ASAP7_75t_R u_clk_mux (
+    .A1 (clk),
+    .A2 (test_mode),
+    .B1 (divided),
+    .B2 (test_mode_n),
+    .Y  (divided_clk)
+  );
+
+  assign phase = divided;
+
+endmodule

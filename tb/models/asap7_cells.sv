@@ -1,0 +1,43 @@
+// ============================================================================
+// asap7_cells.sv  Behavioural models of instantiated kit cells
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Integrated clock gate
+// ----------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // transparent while CLK is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Two-wide AND-OR, used as the clock divider's output choice
+// ----------------------------------------------------------------------------
+
+module AO22x1_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
