@@ -28,7 +28,7 @@ cluster     cdu_cluster u_cluster0..u_cluster3 M1 to M6       68,000
 =========== =========== ====================== ============== ==============
 
 M8 and M9 carry power only. The number of traversal lanes per cluster is the
-parameter ``LANES`` of ``cdu_cluster`` (default 4, range 2 to 5). It is set as the
+parameter ``LANES`` of ``cdu_cluster`` (default 5, range 2 to 5). It is set as the
 module default and never overridden at instantiation. The planned cell counts are
 estimates, and section 14 derives them. The ports, formats and registers are given
 in the interface document, whose section numbers are cited below as "the
@@ -144,7 +144,7 @@ Unit                    Module             Function
 ======================= ================== ================================================================
 traversal lane          cdu_lane           six sphere contexts in a six-stage visit loop, a 12-entry stack
                                            per context, a prefetched next sphere and a small result FIFO
-child tester            cdu_child_tester   the touch test of all eight children, in stages B, S and C of
+child tester            cdu_child_tester   the touch test of all eight children, in stages R, B and S of
                                            its lane
 lane-to-bank crossbar   cdu_hot_xbar       one read per hot-store bank per cycle by rotating priority,
                                            equal addresses merged into one read, a load write wins its bank
@@ -207,13 +207,22 @@ a lane completes one node visit per cycle.
 Stage Work
 ===== ===============================================================================
 A     next node address, hot-store bank request and grant, SRAM address and enable
-R     SRAM read, choice of the lane's bank from the four read buses, parity check,
-      register
-B     node decode, child box bounds, clamp and distance per axis
-S     six squares
-C     eight sums, comparison with r^2, hit and descend masks
-N     hit count, exit test, stack push or pop, next child and its address
+R     SRAM read, choice of the lane's bank from the four read buses, parity check;
+      beside it, the two clamps and distances per axis, which need only the sphere
+      and the node's origin and level
+B     node decode, six squares, deepest stack entry with a pending child
+S     eight sums, comparison with r^2, stack entry read
+C     hit and descend masks, hit count, exit test, next child, its rank and address,
+      stack write data
+N     commit of the context's state, stack push or pop, prefetched sphere taken on
+      an exit, next address to stage A
 ===== ===============================================================================
+
+The plan's first stage table put the clamps in B and the squares, sums and stack
+decision in S, C and N. Trial synthesis of that split left the squarer and N stage
+within a few picoseconds of the period, so the clamps moved beside the SRAM read
+and each later stage gained a share of the work. The loop stays at six cycles,
+so the context count and the stack size are unchanged.
 
 A context whose request loses its bank repeats the same visit in its next slot,
 six cycles later. A node at address 1024 or above is not in the hot store. Its
@@ -598,7 +607,8 @@ These are estimates for uniform addresses. Merged reads of equal addresses raise
 the rate, and misses, refills and empty queues lower it. Only four and five lanes
 can meet 9.6, so LANES is chosen between these two only, as the one whose cluster
 is nearest to 68,000 cells at the first synthesis, and the choice is confirmed by
-the sustained workload.
+the sustained workload. The first synthesis gave 50,802 cells at four lanes and
+64,865 at five (trial synthesis record in runs/), so LANES is 5.
 
 The workload measures ``hot_visits_per_cycle``, the hot-store visits completed by
 the whole unit per cycle over its busy window, and reports it with the visits per
