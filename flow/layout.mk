@@ -21,6 +21,7 @@ SDC_SHIFT_top     ?= constraints/cdu_shift.sdc
 
 CLUSTER_VIEWS     := build/cluster/abstract/cdu_cluster.lef \
                      build/cluster/abstract/cdu_cluster_SS.lib \
+                     build/cluster/abstract/cdu_cluster_TT.lib \
                      build/cluster/abstract/cdu_cluster_FF.lib
 
 layout_environment = \
@@ -93,6 +94,16 @@ $(foreach level,cluster top, \
     $(eval $(call layout_report,$(level),shift,SHIFT)) \
     $(eval $(call layout_picture,$(level))))
 
+# Small copies for the documents, reduced to a 32-colour palette
+doc/layout_top.png: build/top/layout_top.png
+	convert $< -resize 800x -colors 32 PNG8:$@
+
+doc/layout_cluster.png: build/cluster/layout_cluster.png
+	convert $< -resize 600x -colors 32 PNG8:$@
+
+.PHONY: doc-pictures
+doc-pictures: doc/layout_top.png doc/layout_cluster.png
+
 # ------------------------------------------------------------------------------
 # Cluster views for the top
 # ------------------------------------------------------------------------------
@@ -107,6 +118,9 @@ build/cluster/abstract/cdu_cluster.lef build/cluster/abstract/cdu_cluster_SS.lib
 
 build/cluster/abstract/cdu_cluster_FF.lib: build/cluster/stamps/abstract.sha build/cluster/3_place.odb
 	$(call layout_run,cluster,abstract,abstract_FF,CORNER=FF)
+
+build/cluster/abstract/cdu_cluster_TT.lib: build/cluster/stamps/abstract.sha build/cluster/3_place.odb
+	$(call layout_run,cluster,abstract,abstract_TT,CORNER=TT)
 
 # ------------------------------------------------------------------------------
 # Targets
