@@ -3,7 +3,8 @@
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
-load_design 3_place
+set stage $::env(STAGE)
+load_design $stage
 
 file mkdir $build/abstract
 
@@ -24,13 +25,19 @@ foreach line $lines {
     }
 }
 close $target
+# Behind the clock tree the view carries the cluster's insertion delay
+set ::clock_tree_built [expr {$stage ni {3_place}}]
 read_sdc $view_sdc
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -placement
+if {[file exists $build/$stage.spef]} {
+    read_spef $build/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef

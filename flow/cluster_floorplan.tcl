@@ -68,8 +68,9 @@ set channel      [expr {14.04 + 2 * $halo}]
 set centre_x     [expr {$die_width / 2}]
 set centre_y     [expr {$die_height / 2}]
 
+# place_macro moves each memory a few nm so that its M4 pins lie on tracks
 proc place_memory {inst x y orientation} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus LOCKED
     set h [dbu $::halo]
     odb::dbBox_create $inst $h $h $h $h

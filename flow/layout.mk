@@ -62,7 +62,41 @@ $(foreach level,cluster top, \
     $(eval $(call layout_stage,$(level),1_scan,scan_swap,1_pdn)) \
     $(eval $(call layout_stage,$(level),2_global_place,place,1_scan,$(SDC_FUNC_$(level)))) \
     $(eval $(call layout_stage,$(level),2_scan,scan_stitch,2_global_place)) \
-    $(eval $(call layout_stage,$(level),3_place,detail_place,2_scan,$(SDC_FUNC_$(level)))))
+    $(eval $(call layout_stage,$(level),3_place,detail_place,2_scan,$(SDC_FUNC_$(level)))) \
+    $(eval $(call layout_stage,$(level),4_cts,cts,3_place,$(SDC_FUNC_$(level)))) \
+    $(eval $(call layout_stage,$(level),4_hold,hold_shift,4_cts,$(SDC_SHIFT_$(level)))) \
+    $(eval $(call layout_stage,$(level),5_global_route,global_route,4_hold)) \
+    $(eval $(call layout_stage,$(level),5_route,detail_route,5_global_route)) \
+    $(eval $(call layout_stage,$(level),6_final,final,5_route)))
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+KLAYOUT      ?= klayout
+CELL_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach memory,fakeram7_256x34 fakeram7_128x64 fakeram7_2048x39,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+CELL_LAYOUTS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+GDS_LEFS_cluster    := $(CELL_LEFS)
+GDS_LAYOUTS_cluster := $(CELL_LAYOUTS)
+GDS_LEFS_top        := $(CELL_LEFS) build/cluster/abstract/cdu_cluster.lef
+GDS_LAYOUTS_top     := $(CELL_LAYOUTS) build/cluster/6_final.gds
+
+define layout_gds
+build/$(1)/stamps/gds.sha: FORCE build/$(1)/stamps/6_final.sha
+	$$(call stamp,flow/gds.py build/$(1)/stamps/6_final.sha $(filter build/%,$(GDS_LAYOUTS_$(1))),$$(KLAYOUT))
+
+build/$(1)/6_final.gds: build/$(1)/stamps/gds.sha build/$(1)/6_final.def $(filter build/%,$(GDS_LAYOUTS_$(1)) $(GDS_LEFS_$(1)))
+	$$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd source=build/$(1)/6_final.def -rd out=$$@ \
+	    -rd lefs="$(GDS_LEFS_$(1))" -rd layouts="$(GDS_LAYOUTS_$(1))" \
+	    > build/$(1)/logs/gds.log 2>&1 || { tail -n 30 build/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+	tail -n 1 build/$(1)/logs/gds.log
+endef
+
+$(foreach level,cluster top,$(eval $(call layout_gds,$(level))))
 
 # ------------------------------------------------------------------------------
 # Reports, pictures and checks
@@ -109,24 +143,29 @@ doc-pictures: doc/layout_top.png doc/layout_cluster.png
 # ------------------------------------------------------------------------------
 
 # One session a corner, so that no view takes another corner's delays
-build/cluster/stamps/abstract.sha: FORCE build/cluster/stamps/3_place.sha
-	$(call stamp,flow/common.tcl flow/abstract.tcl build/cluster/stamps/3_place.sha $(SDC_FUNC_cluster),$(PNR))
+# The views come from the last stage that CLUSTER_VIEW_STAGE names: the
+# final routed cluster, or its placement for a top that starts early
+CLUSTER_VIEW_STAGE ?= 6_final
+
+build/cluster/stamps/abstract.sha: FORCE build/cluster/stamps/$(CLUSTER_VIEW_STAGE).sha
+	$(call stamp,flow/common.tcl flow/abstract.tcl build/cluster/stamps/$(CLUSTER_VIEW_STAGE).sha $(SDC_FUNC_cluster),$(PNR) $(CLUSTER_VIEW_STAGE))
 
 build/cluster/abstract/cdu_cluster.lef build/cluster/abstract/cdu_cluster_SS.lib &: \
-        build/cluster/stamps/abstract.sha build/cluster/3_place.odb
-	$(call layout_run,cluster,abstract,abstract_SS,CORNER=SS)
+        build/cluster/stamps/abstract.sha build/cluster/$(CLUSTER_VIEW_STAGE).odb
+	$(call layout_run,cluster,abstract,abstract_SS,CORNER=SS STAGE=$(CLUSTER_VIEW_STAGE))
 
-build/cluster/abstract/cdu_cluster_FF.lib: build/cluster/stamps/abstract.sha build/cluster/3_place.odb
-	$(call layout_run,cluster,abstract,abstract_FF,CORNER=FF)
+build/cluster/abstract/cdu_cluster_FF.lib: build/cluster/stamps/abstract.sha build/cluster/$(CLUSTER_VIEW_STAGE).odb
+	$(call layout_run,cluster,abstract,abstract_FF,CORNER=FF STAGE=$(CLUSTER_VIEW_STAGE))
 
-build/cluster/abstract/cdu_cluster_TT.lib: build/cluster/stamps/abstract.sha build/cluster/3_place.odb
-	$(call layout_run,cluster,abstract,abstract_TT,CORNER=TT)
+build/cluster/abstract/cdu_cluster_TT.lib: build/cluster/stamps/abstract.sha build/cluster/$(CLUSTER_VIEW_STAGE).odb
+	$(call layout_run,cluster,abstract,abstract_TT,CORNER=TT STAGE=$(CLUSTER_VIEW_STAGE))
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan-cluster floorplan-top place-cluster place-top abstract-cluster \
+        cts-cluster cts-top route-cluster route-top final-cluster final-top \
         layout-reports layout-pictures check-layout
 
 floorplan-cluster: build/cluster/1_scan.odb
@@ -134,6 +173,12 @@ floorplan-top:     build/top/1_scan.odb
 place-cluster:     build/cluster/3_place.odb
 place-top:         build/top/3_place.odb
 abstract-cluster:  $(CLUSTER_VIEWS)
+cts-cluster:       build/cluster/4_hold.odb
+cts-top:           build/top/4_hold.odb
+route-cluster:     build/cluster/5_route.odb
+route-top:         build/top/5_route.odb
+final-cluster:     build/cluster/6_final.odb build/cluster/6_final.gds
+final-top:         build/top/6_final.odb build/top/6_final.gds
 
 layout-reports: $(foreach level,cluster top,$(foreach mode,func shift,build/$(level)/reports/3_place_$(mode).rpt))
 layout-pictures: build/cluster/layout_cluster.png build/top/layout_top.png

@@ -10,8 +10,9 @@ link_design $design
 
 set block [ord::get_db_block]
 
+# place_macro moves each memory a few nm so that its M4 pins lie on tracks
 proc place_block {inst x y orientation halo} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus LOCKED
     set h [dbu $halo]
     odb::dbBox_create $inst $h $h $h $h

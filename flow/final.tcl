@@ -1,0 +1,32 @@
+# ==============================================================================
+# final.tcl  Fill, final checks, parasitics and the final netlist
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+load_design 5_route
+set ::clock_tree_built 1
+read_constraints func
+
+# Each threshold flavour has its own implant, so gaps take fillers of the
+# flavour beside them; decaps after routing could break spacing to wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+save_stage 6_final
+write_verilog $build/6_final.v
+
+detailed_route -check_only -output_drc $build/reports/6_final_drc.rpt
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $build/6_final.spef
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
