@@ -19,11 +19,13 @@ module cdu_clock_divider (
     reset_seen_n <= reset_n;
   end
 
-  assign running = reset_n | ~reset_seen_n;
+  assign running = reset_n ~^ reset_seen_n;
 
-  // Cleared in the first cycle of a core reset only, so the clock never
-  // stops. Written with the clear in the else branch so that an unknown
-  // reset history at power-up also clears it in four-state simulation.
+  // Cleared in the first cycle of a core reset and in the first cycle after
+  // it, so the clock never stops. After power-up the reset history is
+  // unknown, and only the second clear gives the divider a known phase.
+  // The clear stays in the else branch, which four-state simulation also
+  // takes for an unknown history.
   always_ff @(posedge clk) begin
     if (running) begin
       divided <= ~divided;
