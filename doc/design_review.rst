@@ -23,7 +23,7 @@ recorded in runs/ and in the README, not here.
      - test: regs, reset_axi. run: timing of s_axi_* against s_axi_aclk at SS and FF.
    * - With both resets applied the divider was held, so the register block, which resets synchronously, saw no edge and its readies took random values.
      - high
-     - The divider never stops and the first cycle of a core reset clears it. Ready and valid outputs are forced to 0 during their domain's reset.
+     - The divider never stops, and the first cycle of a core reset and the first cycle after it clear it. Ready and valid outputs are forced to 0 during their domain's reset.
      - test: reset_both, reset_axi. run: four-state simulation after reset.
    * - The pass-through registers reset with the core, so a core reset dropped beats and credits and the neighbours' credit pool shrank with every reset.
      - high
@@ -31,7 +31,7 @@ recorded in runs/ and in the README, not here.
      - test: passthrough, reset_core.
    * - Clusters 0 and 3 request bank 15 in one cycle. Holding cluster 0 with a ready needs a 1,270 um round trip in one cycle, and holding the request at the bank lets banks 0 and 15 answer cluster 0 in the same cycle on one response bus.
      - high
-     - A request buffer per bank and cluster is filled against the cluster's credit for that bank. Read data waits in an output register per cluster, and a gather arbiter per cluster takes one word a cycle. The uncontended miss takes 7 cycles.
+     - A request buffer per bank and cluster is filled against the cluster's credit for that bank, and arbitration reads only the buffers. Read data waits in an output register per cluster, and a gather arbiter per cluster takes one word a cycle on a registered pick. The uncontended miss takes 8 cycles, the requirements' bound.
      - test: miss_bank, random_miss. run: flat timing at SS and FF.
    * - A one-cycle event launched between two clk_axi edges was missed by the register block, and a write-1-to-clear lasting two clk cycles could erase a new event.
      - medium

@@ -255,7 +255,8 @@ The traffic arbiter in the dispatcher keeps loads and traversals apart. Its rule
 are listed below.
 
 1. The first beat of a load is accepted only when no sphere is in flight, that is,
-   when every sphere dealt to a cluster has delivered its result on ``res_*``.
+   when every sphere dealt to a cluster has delivered its result on ``res_*``. It
+   is accepted two edges after the last result transfer at the earliest.
 2. While a load is open, beats are accepted at up to one a cycle.
 3. When ``load_valid`` is 1 at a rising edge of ``clk``, ``sph_ready`` is 0 after
    that edge, and it stays 0 while a load is open.
@@ -345,8 +346,8 @@ so a counter can advance by more than one.
 ============== =================================================================================
 Counter        Event
 ============== =================================================================================
-CNT_CORR       a full-store read with a single-bit error, corrected
-CNT_UNCORR     a full-store read with a double-bit error
+CNT_CORR       a full-store read with a single-bit error, corrected, counted as its word reaches the cluster
+CNT_UNCORR     a full-store read with a double-bit error, counted as its word reaches the cluster
 CNT_PARITY     a lane's hot-store read with a parity error (the node is then fetched again)
 CNT_OVERFLOW   a result with OVERFLOW leaving its cluster
 CNT_RESULTS    a result transfer on res_*

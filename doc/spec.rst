@@ -168,16 +168,18 @@ The top contains the units below.
 ======================= ================== ================================================================
 Unit                    Module             Function
 ======================= ================== ================================================================
-node crossbar           cdu_node_xbar      requests of four clusters to sixteen banks, a request buffer and
-                                           an output register per bank and cluster, a gather arbiter per
-                                           cluster and the strip pipeline registers
-full node store         cdu_node_bank      sixteen 2048-word banks, bank = address bits 3:0, each with its
-                                           arbiter and SEC-DED decoder (cdu_secded_dec)
+node crossbar           cdu_node_xbar      requests of four clusters to sixteen banks, and per cluster a
+                                           gather (cdu_node_gather) with its arbiter, strip register,
+                                           SEC-DED decoder (cdu_secded_dec) and response register
+full node store         cdu_node_bank      sixteen 2048-word banks, bank = address bits 3:0, each with a
+                                           request buffer and an output register per cluster and its
+                                           arbiter
 dispatcher              cdu_dispatcher     accepts spheres and deals them round robin to clusters with queue
                                            space, with the traffic arbiter, a sphere skid register and the
                                            count of spheres in flight
 result merge            cdu_result_merge   round robin over the four cluster result streams, writes the
-                                           cluster number into the result
+                                           cluster number into the result, a port register with a skid
+                                           register behind it
 load handler            cdu_load_handler   SEC-DED encoding (cdu_secded_enc), the full-store write and the
                                            hot-store write to all clusters
 register block          cdu_regs           the AXI4-Lite slave on clk_axi
@@ -256,35 +258,51 @@ miss       the slot sent a miss request (not a separate event)
 A miss travels from the cluster's request register to the bank and back without
 any handshake across the die within one cycle. Each cluster keeps one credit per
 full-store bank and sends a request only while it holds that bank's credit, so
-it has at most one request outstanding per bank. At each bank, a request waits in
-a one-entry buffer of its cluster, which the credit keeps from overflowing, and
-the cluster's request port needs no ready. The bank's arbiter grants the
-clusters round robin, and only a cluster whose output register at that bank is
-free. Read data waits in that output register until the cluster's gather
-arbiter takes it, one word a cycle from the sixteen banks. The word returns with
-the request's tag, which names the lane and context, and the credit returns with
-it.
+it has at most one request outstanding per bank. At each bank, every request is
+first written into a one-entry buffer of its cluster, which the credit keeps
+from overflowing, and the cluster's request port needs no ready. A request never
+bypasses its buffer, because the request wires cross up to 800 um of die and
+leave no time for arbitration in the same cycle. The bank's arbiter grants the
+buffered requests round robin, and only to a cluster whose output register at
+that bank is free. The output register holds the raw 39-bit codeword and the
+tag until the cluster's gather takes it, one word a cycle from the sixteen banks.
+The gather decodes the codeword near the cluster, so the SRAM output meets only
+a register at the bank. The word returns with the request's tag, which names the
+lane and context, and the credit returns with it.
 
-Without contention a miss takes the seven cycles below, counted from the cycle
+The gather arbiter picks a word one cycle before it moves. It reads two
+registered flags of each bank for its cluster, a read in flight (set at the SRAM
+edge) and a word held in the output register. A word is a candidate for the next
+cycle when its read is in flight, or when it is held and not taken in the
+current cycle. The registered one-hot pick is the take of the next cycle, and it
+selects the word by an AND-OR into the strip register. The bank clears its
+output register at the edge of that take.
+
+Without contention a miss takes the eight cycles below, counted from the cycle
 in which the request is loaded into the cluster's request register to the cycle
 in which the word reaches the context. The requirement bounds this at eight.
 
-===== ============== ==========================================================
+===== ============== ================================================================
 Cycle Place          Work
-===== ============== ==========================================================
+===== ============== ================================================================
 1     cluster        miss port loads the request register (mreq)
-2     middle strip   request along the bank row, bank arbitration, SRAM address
-3     bank channel   SRAM read, SEC-DED decode, the cluster's output register
-4     middle strip   gather arbitration, transfer along the strip
-5     middle strip   register at the cluster boundary
-6     cluster        miss port input register
-7     cluster        fill buffer to the waiting context
-===== ============== ==========================================================
+2     bank channel   request along the bank row into the request buffer
+3     bank channel   bank arbitration, SRAM address, read-in-flight flag
+4     bank channel   SRAM read into the cluster's output register, gather pick
+5     middle strip   selected word along the strip into the strip register
+6     middle strip   SEC-DED decode into the response register (mrsp)
+7     cluster        miss port input register
+8     cluster        fill buffer to the waiting context
+===== ============== ================================================================
 
-Under contention a request waits in its buffer for the round robin and for its
-output register, and a word waits for its gather arbiter. Both arbiters are
-round robin, so no request is held off indefinitely. Each cluster sends at most
-one miss a cycle, and the miss port chooses among its lanes by rotating priority.
+Under contention a request waits in its buffer for the round robin, and a word
+waits in its output register for the gather arbiter. Both arbiters are round
+robin, so no request is held off indefinitely. Each cluster sends at most one
+miss a cycle, and the miss port chooses among its lanes by rotating priority.
+
+Corrected and uncorrectable reads are counted at the response register, one event
+per word delivered to a cluster, so each cluster sends its own two event bits to
+the counters.
 
 6 Tree Loads
 ============
@@ -315,9 +333,12 @@ load drain      ``sph_ready`` 0, ``load_ready`` 0         the last beat is writt
 =============== ========================================= =========================================
 
 A sphere is in flight from the moment it is dealt to a cluster until its result
-is delivered on ``res_*``. A sphere accepted in the same cycle as the first beat
-of a load stays in the dispatcher's skid register until the load drains, so the
-load goes first and the sphere is traversed on the loaded tree. A load beat that
+is delivered on ``res_*``. The dispatcher learns of a delivery one cycle late,
+from a registered accept in the result merge, because ``res_ready`` arrives late
+in the cycle and reaches only the port register, the skid register and that
+flop. A sphere accepted in the same cycle as the first beat of a load stays in
+the dispatcher's skid register until the load drains, so the load goes first
+and the sphere is traversed on the loaded tree. A load beat that
 waits when the load drains starts the next load at once. Spheres therefore never
 meet a half-written tree, and a steady stream of spheres cannot hold a load off,
 because a waiting beat closes ``sph_ready`` from the next cycle on.
@@ -415,8 +436,11 @@ cycle. The interface, section 9, gives the first cycle in which a transfer can
 take place.
 
 The divider runs through every reset, so clk_axi never stops. The first cycle of
-a core reset clears the divider, which gives clk_axi a known phase and stretches
-at most one clk_axi cycle by one clk cycle.
+a core reset and the first cycle after it each clear the divider, which gives
+clk_axi a known phase and stretches at most one clk_axi cycle by one clk cycle
+each time. After power-up the divider's phase is unknown until the first core
+reset ends, because nothing known marks the first cycle of that reset. At
+power-up, s_axi_aresetn must therefore be released no earlier than rst_n.
 
 10.2 Effect of Each Reset
 -------------------------
@@ -510,8 +534,8 @@ The four clusters of about 175 x 150 um stand in one row, 7 um from the die
 edges and 12 um apart, at x = 7, 194, 381 and 568 um. The channels between them
 are plain and at most 12 um wide. The 16 full-store banks stand in eight facing
 pairs, two pairs above each cluster. Each pair turns its pins towards a 14 um
-channel between the two macros, which holds the bank arbiters, SEC-DED logic and
-output registers. The register block and the load handler sit between pairs
+channel between the two macros, which holds the request buffers, bank arbiters
+and output registers. The register block and the load handler sit between pairs
 near the north pins. The middle strip carries the crossbar buses and the
 pass-through, whose stages sit at about x = 250 and 500 um. Over the banks M5 to
 M7 are free for top routing. Over a cluster the top routes only on M7, which is

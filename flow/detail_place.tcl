@@ -6,6 +6,12 @@ source [file dirname [info script]]/common.tcl
 load_design 2_scan
 read_constraints func
 
+# The divider flop drives the clk_axi mux directly: a buffer there would
+# delay clk_axi against clk
+if {$level eq "top"} {
+    set_dont_touch [get_nets -of_objects [get_pins u_clock_divider.u_clk_mux/B1]]
+}
+
 # Every switching port is driven or received by a cell of its own
 buffer_ports
 

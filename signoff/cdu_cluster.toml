@@ -92,6 +92,11 @@ names  = ["spare_in"]
 reason = "spare inputs for a later change; the base revision reads none"
 
 [[allow]]
+what   = "unread_input"
+names  = ["mrsp_data[31]"]
+reason = "bit 31 of a node word is reserved, written 0 and ignored (interface specification, node format)"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch, so that the top's next segment takes its bit on the same edge"

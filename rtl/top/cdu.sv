@@ -324,8 +324,8 @@ module cdu (
   logic [15:0] write_valid;
   logic [10:0] write_row;
   logic [38:0] write_codeword;
-  logic [15:0] read_corrected;
-  logic [15:0] read_uncorrectable;
+  logic [3:0]  read_corrected;
+  logic [3:0]  read_uncorrectable;
 
   cdu_load_handler u_load_handler (
     .clk             (clk),

@@ -14,8 +14,8 @@ module cdu_counters (
   input  logic            perf_clear_request,
 
   // events
-  input  logic [15:0]     read_corrected,
-  input  logic [15:0]     read_uncorrectable,
+  input  logic [3:0]      read_corrected,
+  input  logic [3:0]      read_uncorrectable,
   input  logic [3:0][2:0] sts_parity,
   input  logic [3:0]      sts_overflow,
   input  logic            result_accept,
@@ -47,8 +47,8 @@ module cdu_counters (
   // Event registers
   // --------------------------------------------------------------------------
 
-  logic [15:0]     corrected_q;
-  logic [15:0]     uncorrectable_q;
+  logic [3:0]      corrected_q;
+  logic [3:0]      uncorrectable_q;
   logic [3:0][2:0] parity_q;
   logic [3:0]      overflow_q;
   logic            result_q;
@@ -91,21 +91,16 @@ module cdu_counters (
   // Per-cycle sums
   // --------------------------------------------------------------------------
 
-  function automatic logic [4:0] bit_count(input logic [15:0] bits);
-    logic [4:0] sum;
-    sum = '0;
-    for (int i = 0; i < 16; i++) begin
-      sum = sum + 5'(bits[i]);
-    end
-    return sum;
+  function automatic logic [2:0] bit_count(input logic [3:0] bits);
+    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
 
   function automatic logic [4:0] cluster_sum(input logic [3:0][2:0] counts);
     return 5'(counts[0]) + 5'(counts[1]) + 5'(counts[2]) + 5'(counts[3]);
   endfunction
 
-  logic [4:0] corrected_step;
-  logic [4:0] uncorrectable_step;
+  logic [2:0] corrected_step;
+  logic [2:0] uncorrectable_step;
   logic [4:0] parity_step;
   logic [2:0] overflow_step;
   logic [2:0] miss_step;
@@ -129,8 +124,8 @@ module cdu_counters (
       corrected_step     <= bit_count(corrected_q);
       uncorrectable_step <= bit_count(uncorrectable_q);
       parity_step        <= cluster_sum(parity_q);
-      overflow_step      <= 3'(overflow_q[0]) + 3'(overflow_q[1]) + 3'(overflow_q[2]) + 3'(overflow_q[3]);
-      miss_step          <= 3'(miss_q[0]) + 3'(miss_q[1]) + 3'(miss_q[2]) + 3'(miss_q[3]);
+      overflow_step      <= bit_count(overflow_q);
+      miss_step          <= bit_count(miss_q);
       visits_step        <= cluster_sum(visits_q);
       conflicts_step     <= cluster_sum(conflicts_q);
       waits_step         <= cluster_sum(waits_q);
@@ -142,7 +137,7 @@ module cdu_counters (
   // Event counters
   // --------------------------------------------------------------------------
 
-  cdu_event_counter #(.STEP_WIDTH(5)) u_corrected (
+  cdu_event_counter #(.STEP_WIDTH(3)) u_corrected (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
@@ -151,7 +146,7 @@ module cdu_counters (
     .count     (event_count[0])
   );
 
-  cdu_event_counter #(.STEP_WIDTH(5)) u_uncorrectable (
+  cdu_event_counter #(.STEP_WIDTH(3)) u_uncorrectable (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),

@@ -22,6 +22,7 @@ module cdu_dispatcher (
   input  logic         load_last,
   output logic         load_ready_next,
 
+  // a result transfer on res_*, registered
   input  logic         result_accept,
 
   output logic         sphere_accept,
@@ -192,8 +193,24 @@ module cdu_dispatcher (
 
   assign spheres_in_flight = (in_flight != 11'd0);
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The check holds only after a reset, since flops start random. The start
+  // value serves simulation alone, and synthesis drops the flop with the check.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(sph_ready && load_ready));
     end
   end

@@ -20,20 +20,20 @@ module cdu_node_xbar (
   input  logic [10:0]      write_row,
   input  logic [38:0]      write_codeword,
 
-  // read events, one bit per bank
-  output logic [15:0]      corrected,
-  output logic [15:0]      uncorrectable
+  // read events, one bit per cluster
+  output logic [3:0]       corrected,
+  output logic [3:0]       uncorrectable
 );
 
   logic [15:0][3:0]       bank_take;
+  logic [15:0][3:0]       bank_read_in_flight;
   logic [15:0][3:0]       bank_out_valid;
-  logic [15:0][3:0][31:0] bank_out_data;
-  logic [15:0][3:0]       bank_out_error;
+  logic [15:0][3:0][38:0] bank_out_codeword;
   logic [15:0][3:0][5:0]  bank_out_tag;
 
+  logic [3:0][15:0]       gather_in_flight;
   logic [3:0][15:0]       gather_valid;
-  logic [3:0][15:0][31:0] gather_data;
-  logic [3:0][15:0]       gather_error;
+  logic [3:0][15:0][38:0] gather_codeword;
   logic [3:0][15:0][5:0]  gather_tag;
   logic [3:0][15:0]       gather_take;
 
@@ -54,23 +54,21 @@ module cdu_node_xbar (
       .write_row       (write_row),
       .write_codeword  (write_codeword),
       .take            (bank_take[b]),
+      .read_in_flight  (bank_read_in_flight[b]),
       .out_valid       (bank_out_valid[b]),
-      .out_data        (bank_out_data[b]),
-      .out_error       (bank_out_error[b]),
-      .out_tag         (bank_out_tag[b]),
-      .corrected       (corrected[b]),
-      .uncorrectable   (uncorrectable[b])
+      .out_codeword    (bank_out_codeword[b]),
+      .out_tag         (bank_out_tag[b])
     );
   end
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
       for (int c = 0; c < 4; c++) begin
-        gather_valid[c][b] = bank_out_valid[b][c];
-        gather_data[c][b]  = bank_out_data[b][c];
-        gather_error[c][b] = bank_out_error[b][c];
-        gather_tag[c][b]   = bank_out_tag[b][c];
-        bank_take[b][c]    = gather_take[c][b];
+        gather_in_flight[c][b] = bank_read_in_flight[b][c];
+        gather_valid[c][b]     = bank_out_valid[b][c];
+        gather_codeword[c][b]  = bank_out_codeword[b][c];
+        gather_tag[c][b]       = bank_out_tag[b][c];
+        bank_take[b][c]        = gather_take[c][b];
       end
     end
   end
@@ -83,15 +81,17 @@ module cdu_node_xbar (
     cdu_node_gather u_gather (
       .clk            (clk),
       .rst_n          (rst_n),
+      .bank_in_flight (gather_in_flight[c]),
       .bank_valid     (gather_valid[c]),
-      .bank_data      (gather_data[c]),
-      .bank_error     (gather_error[c]),
+      .bank_codeword  (gather_codeword[c]),
       .bank_tag       (gather_tag[c]),
       .take           (gather_take[c]),
       .response_valid (mrsp_valid[c]),
       .response_data  (mrsp_data[c]),
       .response_error (mrsp_err[c]),
-      .response_tag   (mrsp_tag[c])
+      .response_tag   (mrsp_tag[c]),
+      .corrected      (corrected[c]),
+      .uncorrectable  (uncorrectable[c])
     );
   end
 

@@ -16,6 +16,7 @@ module cdu_result_merge (
   input  logic             res_ready,
   output logic [31:0]      res_data,
 
+  // a result transfer on res_*, one cycle later
   output logic             result_accept
 );
 
@@ -50,16 +51,19 @@ module cdu_result_merge (
   end
 
   // --------------------------------------------------------------------------
-  // Round robin into the port register
+  // Round robin into the port registers
   // --------------------------------------------------------------------------
 
-  logic       output_free;
-  logic [1:0] pick_index;
-  logic       pick_any;
-  logic [1:0] priority_index;
-
-  assign output_free   = ~res_valid | res_ready;
-  assign result_accept = res_valid & res_ready;
+  // A result is passed on only while the skid register is empty, so the
+  // round robin never sees res_ready, which reaches only the port and skid
+  // registers and the accept flop.
+  logic        output_free;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic [31:0] pick_data;
+  logic [1:0]  pick_index;
+  logic        pick_any;
+  logic [1:0]  priority_index;
 
   always_comb begin
     logic [1:0] index;
@@ -68,7 +72,7 @@ module cdu_result_merge (
     pick_any   = 1'b0;
     for (int k = 0; k < 4; k++) begin
       index = priority_index + 2'(k);
-      if (output_free && !pick_any && held[index]) begin
+      if (!skid_valid && !pick_any && held[index]) begin
         pick[index] = 1'b1;
         pick_index  = index;
         pick_any    = 1'b1;
@@ -76,20 +80,39 @@ module cdu_result_merge (
     end
   end
 
+  assign pick_data = {held_data[pick_index][31:28], pick_index, held_data[pick_index][25:0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid      <= 1'b0;
       priority_index <= '0;
+    end else if (pick_any) begin
+      priority_index <= pick_index + 2'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port and skid registers
+  // --------------------------------------------------------------------------
+
+  assign output_free = ~res_valid | res_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid     <= 1'b0;
+      skid_valid    <= 1'b0;
+      result_accept <= 1'b0;
     end else begin
       if (output_free) begin
-        res_valid <= pick_any;
+        res_valid <= skid_valid | pick_any;
       end
-      if (pick_any) begin
-        priority_index <= pick_index + 2'd1;
-      end
+      skid_valid    <= (skid_valid | pick_any) & ~output_free;
+      result_accept <= res_valid & res_ready;
+    end
+    if (output_free) begin
+      res_data <= skid_valid ? skid_data : pick_data;
     end
     if (pick_any) begin
-      res_data <= {held_data[pick_index][31:28], pick_index, held_data[pick_index][25:0]};
+      skid_data <= pick_data;
     end
   end
 

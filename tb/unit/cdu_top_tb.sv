@@ -16,7 +16,7 @@ module cdu_top_tb;
 
   // Full-store and boundary latency of an uncontended miss, in clk cycles from
   // the cluster's mreq register to its mrsp port
-  localparam int MISS_LATENCY = 4;
+  localparam int MISS_LATENCY = 5;
 
   // Cycles from the last load beat's acceptance to the first sphere
   localparam int LOAD_TO_SPHERE = 4;
