@@ -46,6 +46,12 @@ set inverted   0
 set kept       {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    # The divider's clock flop drives only the clk_axi mux, which passes clk
+    # in shift mode, so it stays off the chains and its clock net stays short
+    if {[string match {u_clock_divider.clock_low*} [$inst getName]]} {
+        lappend kept [$inst getName]
+        continue
+    }
     if {[regexp {^(DFFASRHQN|ASYNC_DFFH)} $name]} {
         lappend kept [$inst getName]
         continue
@@ -87,7 +93,7 @@ foreach name $kept {
 }
 
 puts "scan_swap: $swapped flops now scan flops, $inverted of them with an inverter ahead of D"
-puts "scan_swap: [llength $kept] synchronizer flops kept: [join $kept {, }]"
+puts "scan_swap: [llength $kept] flops kept off the chains: [join $kept {, }]"
 
 global_connect
 save_stage 1_scan

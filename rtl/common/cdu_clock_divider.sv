@@ -13,6 +13,7 @@ module cdu_clock_divider (
   logic reset_seen_n;
   logic running;
   logic divided;
+  logic clock_low;
   logic test_mode_n;
 
   always_ff @(posedge clk) begin
@@ -34,13 +35,23 @@ module cdu_clock_divider (
     end
   end
 
+  // The clock has a flop of its own, which holds the complement, so that its
+  // inverted output drives the mux with no other load on the clock path
+  always_ff @(posedge clk) begin
+    if (running) begin
+      clock_low <= ~clock_low;
+    end else begin
+      clock_low <= 1'b1;
+    end
+  end
+
   assign test_mode_n = ~test_mode;
 
   // Y = clk when test_mode = 1, else the divided clock
   AO22x1_ASAP7_75t_R u_clk_mux (
     .A1 (clk),
     .A2 (test_mode),
-    .B1 (divided),
+    .B1 (~clock_low),
     .B2 (test_mode_n),
     .Y  (divided_clk)
   );
