@@ -64,6 +64,7 @@ NETLIST_top     := $(SYNTH_NETLIST_top)
 include tools/tools.mk
 include $(wildcard flow/layout.mk)
 include tests/checks.mk
+include flow/checks.mk
 
 # The early check takes each level's placed DEF. Equivalence takes the latest
 # netlist that the layout include names, else the synthesized one.

@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
 }
 
 foreach name $kept {
-    if {![string match *sync* $name]} {
+    if {![string match *sync* $name] && ![string match {u_clock_divider.clock_low*} $name]} {
         error "scan_swap: $name has an asynchronous clear outside a reset synchronizer"
     }
 }

@@ -1,0 +1,130 @@
+# ==============================================================================
+# checks.mk  Flat timing, size, IR drop and clock checks of both levels
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# Any stage of the layout serves, so each level names its own. Until the
+# clock tree the clock check fails by name, and until extraction the
+# parasitics are the placement's estimates, which every figure states.
+CHECK_STAGE         ?= 3_place
+CHECK_STAGE_cluster ?= $(CHECK_STAGE)
+CHECK_STAGE_top     ?= $(CHECK_STAGE)
+STA_THREADS         ?= 3
+STA_DIR             ?= build/sta/$(CHECK_STAGE)
+STA_PENDING         ?= signoff/pending
+STA_CORNERS         := SS FF
+STA_MODES           := func shift
+FLAT_SDC_func        = $(SDC_FUNC_top)
+FLAT_SDC_shift       = $(SDC_SHIFT_top)
+
+# estimate, or extracted: the flow's SPEF of each level serves every corner,
+# since the kit has one set of layer values
+PARASITICS          ?= estimate
+SPEF_cluster        ?= build/cluster/$(CHECK_STAGE_cluster).spef
+SPEF_top            ?= build/top/$(CHECK_STAGE_top).spef
+
+$(if $(filter estimate extracted,$(PARASITICS)),,$(error PARASITICS is estimate or extracted, not $(PARASITICS)))
+
+# Power and drop at the typical corner, as sign-off takes them. Switching
+# activity comes from a SAIF or VCD of the workload on the level's netlist,
+# else from the same activity on every input.
+IR_CORNER           ?= TT
+ACTIVITY_cluster    ?=
+ACTIVITY_top        ?=
+INPUT_ACTIVITY      ?= 0.1
+
+sta_environment = \
+    FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(STA_THREADS) \
+    STAGE=$(CHECK_STAGE_$(1)) PENDING=$(STA_PENDING) CHECK_DIR=$(STA_DIR) \
+    SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
+    CLUSTER_LEF=build/cluster/abstract/cdu_cluster.lef \
+    CLUSTER_LIB_SS=build/cluster/abstract/cdu_cluster_SS.lib \
+    CLUSTER_LIB_TT=build/cluster/abstract/cdu_cluster_TT.lib \
+    CLUSTER_LIB_FF=build/cluster/abstract/cdu_cluster_FF.lib
+
+# $(call sta_run,LEVEL,SCRIPT,LOG,EXTRA ENVIRONMENT): the script's figures
+# and verdict on the console, all of its output in the log
+sta_run = \
+    $(if $(PNR),,$(error PNR is not set: tools/tools.mk gives the router's command)) \
+    mkdir -p $(STA_DIR)/logs && \
+    { if $(call sta_environment,$(1)) $(4) $(PNR) flow/$(2).tcl > $(STA_DIR)/logs/$(3).log 2>&1; \
+      then status=0; else status=1; fi; \
+      grep -E '^(PASS|FAIL|open|figure) |^[a-z_]+: (PASS|FAIL|OPEN)' $(STA_DIR)/logs/$(3).log \
+          || tail -n 20 $(STA_DIR)/logs/$(3).log; \
+      test $$status -eq 0; }
+
+# ------------------------------------------------------------------------------
+# Netlists and estimated parasitics from each level's database
+# ------------------------------------------------------------------------------
+
+# The checks judge the databases that the flow has built and never start the
+# flow: a missing database fails the check that needs it
+FLAT_NETLIST_cluster := $(STA_DIR)/cluster/$(CHECK_STAGE_cluster).v
+FLAT_NETLIST_top     := $(STA_DIR)/top/$(CHECK_STAGE_top).v
+
+.PHONY: flat-inputs
+flat-inputs:
+	@$(foreach level,cluster top, \
+	    $(call sta_run,$(level),flat_inputs,inputs_$(level), \
+	        NETLIST_OUT=$(FLAT_NETLIST_$(level)) \
+	        $(if $(filter estimate,$(PARASITICS)),SPEF_OUT=$(STA_DIR)/$(level)/$(CHECK_STAGE_$(level))_estimate.spef)) &&) true
+
+ifeq ($(PARASITICS),estimate)
+flat_spef = $(STA_DIR)/$(1)/$(CHECK_STAGE_$(1))_estimate.spef
+else
+flat_spef = $(SPEF_$(1))
+endif
+
+flat_environment = \
+    CORNER=$(1) MODE=$(2) SDC=$(FLAT_SDC_$(2)) PARASITICS=$(PARASITICS) \
+    NETLIST_TOP=$(FLAT_NETLIST_top) NETLIST_CLUSTER=$(FLAT_NETLIST_cluster) \
+    SPEF_TOP=$(call flat_spef,top,$(1)) SPEF_CLUSTER=$(call flat_spef,cluster,$(1))
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# One session a corner and mode; every run goes on after a miss, and the
+# target fails at the end if any missed
+flat_runs = $(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_MODES), \
+    { $(call sta_run,top,check_$(1),$(1)_$(corner)_$(mode),$(call flat_environment,$(corner),$(mode))) \
+      || status=1; };))
+
+.PHONY: check-flat-timing
+check-flat-timing: flat-inputs
+	@status=0; $(call flat_runs,flat_timing) exit $$status
+
+.PHONY: check-clocks
+check-clocks: flat-inputs
+	@status=0; $(call flat_runs,clocks) exit $$status
+
+# The top's totals take the cluster's figures, four times
+.PHONY: check-size
+check-size:
+	@status=0; \
+	$(call sta_run,cluster,check_size,size_cluster) || status=1; \
+	$(call sta_run,top,check_size,size_top) || status=1; \
+	exit $$status
+
+# The top's drop takes each cluster's power from the cluster's own analysis
+.PHONY: check-ir
+ir_environment = \
+    CORNER=$(IR_CORNER) ACTIVITY=$(ACTIVITY_$(1)) INPUT_ACTIVITY=$(INPUT_ACTIVITY) \
+    $(if $(filter extracted,$(PARASITICS)),SPEF=$(SPEF_$(1)))
+
+check-ir:
+	@status=0; \
+	$(call sta_run,cluster,check_ir,ir_cluster,$(call ir_environment,cluster)) || status=1; \
+	$(call sta_run,top,check_ir,ir_top,$(call ir_environment,top)) || status=1; \
+	exit $$status
+
+.PHONY: check-figures
+check-figures:
+	@status=0; \
+	for check in check-flat-timing check-size check-ir check-clocks; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
