@@ -66,12 +66,12 @@ include $(wildcard flow/layout.mk)
 include tests/checks.mk
 include flow/checks.mk
 
-# The early check takes each level's placed DEF. Equivalence takes the latest
-# netlist that the layout include names, else the synthesized one.
+# The early check takes each level's placed DEF. Equivalence takes each
+# level's final routed netlist.
 EARLY_INPUT_cluster  ?= build/cluster/3_place.def
 EARLY_INPUT_top      ?= build/top/3_place.def
-LAST_NETLIST_cluster ?= $(SYNTH_NETLIST_cluster)
-LAST_NETLIST_top     ?= $(SYNTH_NETLIST_top)
+LAST_NETLIST_cluster ?= build/cluster/6_final.v
+LAST_NETLIST_top     ?= build/top/6_final.v
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -200,6 +200,18 @@ check-slack: build/cluster/reports/3_place_func.rpt build/cluster/reports/3_plac
 	tests/check_slack.sh
 
 # ------------------------------------------------------------------------------
+# The project's own checks on the routed databases
+# ------------------------------------------------------------------------------
+
+.PHONY: checks-final
+checks-final:
+	status=0; \
+	for check in scan-shift xsim check-figures; do \
+	    $(MAKE) --no-print-directory CHECK_STAGE=6_final PARASITICS=extracted $$check || status=1; \
+	done; \
+	test $$status -eq 0
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -210,9 +222,9 @@ CI_DIR            := $(BUILD)/ci
 CI_LANE_cluster   := function-cluster
 CI_LANE_top       := model-check lint function-top
 CI_LANE_flow      := synth-cluster synth-top \
-                     place-cluster abstract-cluster place-top \
+                     final-cluster abstract-cluster final-top \
                      early-cluster early-top \
-                     check-layout check-slack \
+                     check-layout check-slack checks-final \
                      equiv-cluster equiv-top
 CI_STEPS          := $(CI_LANE_top) $(CI_LANE_cluster) $(CI_LANE_flow)
 

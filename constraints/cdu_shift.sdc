@@ -22,6 +22,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Clock pins stay within the sign-off slew limit at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Variation
 # ------------------------------------------------------------------------------

@@ -38,18 +38,33 @@ set strap_pitch      5.4
 # Liberty of one corner
 # ------------------------------------------------------------------------------
 
-# The memories have a typical view only, which every corner reads
+# The memories have a typical view only, which every corner reads. A stage
+# that repairs hold loads the slow and the fast corner together (CORNERS).
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    set corner  [lindex $corners 0]
+}
+set corner_flag {}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
 set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach vt {RVT LVT SLVT} {
-    dict for {group date} $library_dates {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+foreach library_corner $corners {
+    if {[llength $corners] > 1} {
+        set corner_flag [list -corner $library_corner]
     }
-}
-foreach memory $memories {
-    read_liberty $platform/lib/NLDM/$memory.lib
-}
-if {$level eq "top"} {
-    read_liberty $::env(CLUSTER_LIB_$corner)
+    foreach vt {RVT LVT SLVT} {
+        dict for {group date} $library_dates {
+            read_liberty {*}$corner_flag [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_${date}.lib*]
+        }
+    }
+    foreach memory $memories {
+        read_liberty {*}$corner_flag $platform/lib/NLDM/$memory.lib
+    }
+    if {$level eq "top"} {
+        read_liberty {*}$corner_flag $::env(CLUSTER_LIB_$library_corner)
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -2,6 +2,8 @@
 # cts.tcl  Clock trees and timing repair against the built trees
 # ==============================================================================
 
+# Hold is repaired and reported at the fast corner as well as the slow
+set ::env(CORNERS) {SS FF}
 source [file dirname [info script]]/common.tcl
 load_design 3_place
 read_constraints func

@@ -15,5 +15,8 @@ detailed_route \
 
 set faults [check_wiring]
 puts "detail_route: wiring faults $faults"
+if {$faults > 0} {
+    error "detail_route: $faults nets are open or not fully routed"
+}
 
 save_stage 5_route

@@ -2,6 +2,8 @@
 # final.tcl  Fill, final checks, parasitics and the final netlist
 # ==============================================================================
 
+# Hold is repaired and reported at the fast corner as well as the slow
+set ::env(CORNERS) {SS FF}
 source [file dirname [info script]]/common.tcl
 load_design 5_route
 set ::clock_tree_built 1
@@ -21,6 +23,9 @@ save_stage 6_final
 write_verilog $build/6_final.v
 
 detailed_route -check_only -output_drc $build/reports/6_final_drc.rpt
+if {[file size $build/reports/6_final_drc.rpt] > 0} {
+    error "final: the router's check leaves violations in $build/reports/6_final_drc.rpt"
+}
 
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing

@@ -3,8 +3,8 @@
 # ==============================================================================
 #
 # Run in KLayout: klayout -zz -r flow/gds.py -rd tech=LYT -rd source=DEF -rd out=GDS
-#   -rd lefs="A.lef B.lef" -rd layouts="A.gds B.gds"
-# Cells without a layout of their own (the memories) keep their LEF pins.
+#   -rd lefs="A.lef B.lef" -rd layouts="A.gds B.gds" -rd blocks="BLOCK.gds"
+# Every cell takes its GDS layout; the memories have none and stay empty.
 
 import pya
 
@@ -16,11 +16,18 @@ config  = options.lefdef_config
 config.lef_files               = lefs.split()
 config.macro_layout_files      = layouts.split()
 config.read_lef_with_def       = False
-config.macro_resolution_mode   = 0
+config.macro_resolution_mode   = 2
 options.lefdef_config          = config
 
 layout = pya.Layout()
 layout.read(source, options)
+
+# Hardened blocks come from their own final GDS, whose cells replace the
+# empty views that the DEF leaves
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for block in blocks.split():
+    layout.read(block, block_options)
 
 top_cells = layout.top_cells()
 if len(top_cells) != 1:

@@ -2,6 +2,8 @@
 # global_route.tcl  Global routing and repair on routed estimates
 # ==============================================================================
 
+# Hold is repaired and reported at the fast corner as well as the slow
+set ::env(CORNERS) {SS FF}
 source [file dirname [info script]]/common.tcl
 load_design 4_hold
 set ::clock_tree_built 1

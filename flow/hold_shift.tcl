@@ -2,6 +2,8 @@
 # hold_shift.tcl  Hold repair of the scan chains in shift mode
 # ==============================================================================
 
+# Hold is repaired and reported at the fast corner as well as the slow
+set ::env(CORNERS) {SS FF}
 source [file dirname [info script]]/common.tcl
 load_design 4_cts
 set_wire_rc -clock -layer M5

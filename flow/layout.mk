@@ -82,16 +82,17 @@ CELL_LAYOUTS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t
 GDS_LEFS_cluster    := $(CELL_LEFS)
 GDS_LAYOUTS_cluster := $(CELL_LAYOUTS)
 GDS_LEFS_top        := $(CELL_LEFS) build/cluster/abstract/cdu_cluster.lef
-GDS_LAYOUTS_top     := $(CELL_LAYOUTS) build/cluster/6_final.gds
+GDS_LAYOUTS_top     := $(CELL_LAYOUTS)
+GDS_BLOCKS_top      := build/cluster/6_final.gds
 
 define layout_gds
 build/$(1)/stamps/gds.sha: FORCE build/$(1)/stamps/6_final.sha
-	$$(call stamp,flow/gds.py build/$(1)/stamps/6_final.sha $(filter build/%,$(GDS_LAYOUTS_$(1))),$$(KLAYOUT))
+	$$(call stamp,flow/gds.py build/$(1)/stamps/6_final.sha $(GDS_BLOCKS_$(1)),$$(KLAYOUT))
 
-build/$(1)/6_final.gds: build/$(1)/stamps/gds.sha build/$(1)/6_final.def $(filter build/%,$(GDS_LAYOUTS_$(1)) $(GDS_LEFS_$(1)))
+build/$(1)/6_final.gds: build/$(1)/stamps/gds.sha build/$(1)/6_final.def $(GDS_BLOCKS_$(1)) $(filter build/%,$(GDS_LEFS_$(1)))
 	$$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    -rd source=build/$(1)/6_final.def -rd out=$$@ \
-	    -rd lefs="$(GDS_LEFS_$(1))" -rd layouts="$(GDS_LAYOUTS_$(1))" \
+	    -rd lefs="$(GDS_LEFS_$(1))" -rd layouts="$(GDS_LAYOUTS_$(1))" -rd blocks="$(GDS_BLOCKS_$(1))" \
 	    > build/$(1)/logs/gds.log 2>&1 || { tail -n 30 build/$(1)/logs/gds.log; rm -f $$@; exit 1; }
 	tail -n 1 build/$(1)/logs/gds.log
 endef
