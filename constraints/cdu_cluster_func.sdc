@@ -61,7 +61,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Functional mode: clock gates follow their enables, and no scan flop shifts
+# Functional mode holds test_mode and scan_en low, so clock gates follow
+# their enables and no scan flop shifts
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # ------------------------------------------------------------------------------

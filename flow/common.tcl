@@ -92,6 +92,11 @@ proc set_layer_values {} {
     set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
     # Repair takes neither the platform's small cells nor clock gates
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
+    # The top's long wires drew repair to SLVT cells, over 30% of its cells
+    # against the limit of 25%, so its repairs keep to RVT and LVT
+    if {$::level eq "top"} {
+        set_dont_use {*_ASAP7_75t_SL}
+    }
 }
 
 proc load_design {stage} {

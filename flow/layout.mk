@@ -67,7 +67,8 @@ $(foreach level,cluster top, \
     $(eval $(call layout_stage,$(level),4_hold,hold_shift,4_cts,$(SDC_SHIFT_$(level)))) \
     $(eval $(call layout_stage,$(level),5_global_route,global_route,4_hold)) \
     $(eval $(call layout_stage,$(level),5_route,detail_route,5_global_route)) \
-    $(eval $(call layout_stage,$(level),6_final,final,5_route)))
+    $(eval $(call layout_stage,$(level),5_eco,eco_route,5_route)) \
+    $(eval $(call layout_stage,$(level),6_final,final,5_eco)))
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -24,3 +24,8 @@ for group in AO INVBUF OA SIMPLE SEQ; do
     done
 done
 echo "$models/empty.v" >> "$output/cells.f"
+for flavour in L SL; do
+    target=$output/empty_$flavour.v
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$models/empty.v" > "$target"
+    echo "$target" >> "$output/cells.f"
+done

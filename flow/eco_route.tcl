@@ -1,0 +1,37 @@
+# ==============================================================================
+# eco_route.tcl  Timing repair on the routed database with extraction
+# ==============================================================================
+
+# The slow and the fast corner together, as in the earlier repairs
+set ::env(CORNERS) {SS FF}
+source [file dirname [info script]]/common.tcl
+load_design 5_route
+set ::clock_tree_built 1
+read_constraints func
+
+# The last misses may take SLVT cells at the top too, since only the cells
+# on them change
+if {$level eq "top"} {
+    unset_dont_use {*_ASAP7_75t_SL}
+}
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+repair_routed_timing \
+    -rounds       4 \
+    -setup_margin 3 \
+    -hold_margin  5 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args   [list -droute_time_limit 1800]
+
+set faults [check_wiring]
+puts "eco_route: wiring faults $faults"
+if {$faults > 0} {
+    error "eco_route: $faults nets are open or not fully routed"
+}
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 5_eco
