@@ -163,7 +163,7 @@ bench:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS    ?= 4
 
 define signoff_rules

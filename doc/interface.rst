@@ -55,7 +55,7 @@ s_axi_awaddr   in  12    north s_axi_aclk 818 ps  write byte address
 s_axi_wvalid   in  1     north s_axi_aclk 818 ps  write data valid
 s_axi_wready   out 1     north s_axi_aclk 818 ps  write data ready
 s_axi_wdata    in  32    north s_axi_aclk 818 ps  write data
-s_axi_wstrb    in  4     north s_axi_aclk 818 ps  byte strobes, ignored (every write is a full word)
+s_axi_wstrb    in  4     north s_axi_aclk 818 ps  byte strobes, each enabling the fields of its byte
 s_axi_bvalid   out 1     north s_axi_aclk 818 ps  write response valid
 s_axi_bready   in  1     north s_axi_aclk 818 ps  write response ready
 s_axi_bresp    out 2     north s_axi_aclk 818 ps  write response, always OKAY (00)
@@ -285,7 +285,7 @@ outputs are unknown until two cycles after the inputs are driven.
 The register block is an AXI4-Lite slave on ``s_axi_aclk``. Addresses are byte
 addresses, and bits 1:0 are ignored. Reads of unmapped addresses return 0, writes
 to unmapped addresses and read-only registers are ignored, and all responses are
-OKAY. Byte strobes are ignored, so each write acts on the whole word. Counters are
+OKAY. A write changes only the fields in bytes whose strobe is set. Counters are
 32 bits wide, wrap, and are held in ``clk`` flops that the register block reads.
 The register map is given below.
 

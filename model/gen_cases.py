@@ -375,8 +375,23 @@ def one_bank_placement(bank):
     return place
 
 
-def miss_bank_case():
-    rng = random.Random(4404)
+def spread_placement():
+    """Chain nodes at consecutive addresses from 1024, so chain k stays in bank k mod 16."""
+    slot = [0]
+
+    def place(level, next_free, count):
+        if level < MISS_CHAIN_LEVEL:
+            return next_free
+        if count != 1:
+            raise ValueError("chain nodes hold one stored child")
+        address = model.HOT_NODES + slot[0]
+        slot[0] += 1
+        return address
+
+    return place
+
+
+def chain_tree(rng):
     root = TreeNode(0xFF)
     ends = []
     for child in range(8):
@@ -394,9 +409,11 @@ def miss_bank_case():
                 node = kid
             node.occupied = rng.randrange(1, 256)
             ends.append(node)
-    nodes = layout(root, one_bank_placement(MISS_BANK))
+    return root, ends
 
-    identities = random_identities(rng, 128)
+
+def chain_spheres(rng, ends, count):
+    identities = random_identities(rng, count)
     spheres = []
     for index, ident in enumerate(identities):
         end = ends[index % len(ends)] if index < len(ends) else rng.choice(ends)
@@ -405,6 +422,24 @@ def miss_bank_case():
         sphere = model.Sphere(*center, radius=rng.randrange(0, size // 2 + 1), ident=ident)
         spheres.append(sphere)
     assign_poses(rng, spheres)
+    return spheres
+
+
+def miss_spread_case():
+    rng = random.Random(4414)
+    root, ends = chain_tree(rng)
+    nodes = layout(root, spread_placement())
+    spheres = chain_spheres(rng, ends, 384)
+    summary = ("Tree of %d nodes whose 64 chains below level 2 spread over the full-store banks, "
+               "and %d spheres that each follow one chain." % (len(nodes), len(spheres)))
+    return Case("miss_spread", summary, tree_beats(nodes), spheres)
+
+
+def miss_bank_case():
+    rng = random.Random(4404)
+    root, ends = chain_tree(rng)
+    nodes = layout(root, one_bank_placement(MISS_BANK))
+    spheres = chain_spheres(rng, ends, 128)
     summary = ("Tree of %d nodes whose 64 chains below level 2 all sit in full-store bank %d, "
                "and %d spheres that each follow one chain." % (len(nodes), MISS_BANK, len(spheres)))
     return Case("miss_bank", summary, tree_beats(nodes), spheres)
@@ -521,6 +556,103 @@ def workload_case():
 
 
 # ----------------------------------------------------------------------------
+# Hot-store words and stack entries
+# ----------------------------------------------------------------------------
+
+# Leaf words that, between them, set and clear every node bit and both parity
+# bits in every hot-store bank; bit 31 is reserved and always written 0
+HOT_WORD_PATTERNS = [
+    0x0000_0000,    # parity bits 0 and 0
+    0x7FFF_FF00,    # base and stored bits 1, no child, parity bits 0 and 1
+    0x0000_00FF,    # eight FULL children, parity bits 0 and 0
+    0x0001_0001,    # one FULL child, parity bits 1 and 1
+]
+HOT_WORD_LEAF_BASE = 8
+COMB_BASE          = 24
+COMB_DEPTH         = 12
+
+
+def hot_words_case():
+    """Root with a comb of depth 12 under child 0 and four pattern nodes under children 3, 5, 6 and 7.
+
+    Comb node C(L) at level L stores C(L+1) as child 0 and a leaf S(L) with one FULL
+    child as child 1, so a sphere in the comb writes stack entries 1 to 11 on its way
+    down and pops every one of them on its way back.
+    """
+    rng = random.Random(7707)
+    beats = []
+    pattern_children = (3, 5, 6, 7)
+    root_mask = 0x01
+    for child in pattern_children:
+        root_mask |= 1 << child
+    beats.append(model.Beat(0, model.node_word(root_mask, root_mask, 1)))
+
+    # pattern nodes at 2 to 5, four leaves each, one leaf per hot-store bank
+    for index, child in enumerate(pattern_children):
+        leaf_base = HOT_WORD_LEAF_BASE + 4 * index
+        beats.append(model.Beat(2 + index, model.node_word(0x0F, 0x0F, leaf_base)))
+        for offset in range(4):
+            beats.append(model.Beat(leaf_base + offset, HOT_WORD_PATTERNS[index]))
+
+    # comb: C(1) at 1, then C(L+1) and S(L) side by side from COMB_BASE on
+    address = 1
+    for level in range(1, COMB_DEPTH):
+        base = COMB_BASE + 2 * (level - 1)
+        beats.append(model.Beat(address, model.node_word(0x03, 0x03, base)))
+        beats.append(model.Beat(base + 1, model.node_word(0x01, 0, 0)))
+        address = base
+    beats.append(model.Beat(address, model.node_word(0x01, 0, 0)))
+
+    beats.sort(key=lambda beat: beat.address)
+    beats[-1].last = 1
+
+    identities = random_identities(rng, 240)
+    spheres = []
+    for index, ident in enumerate(identities):
+        if index % 3 == 2:
+            sphere = model.Sphere(32768, 32768, 32768, radius=0xFFFF, ident=ident)
+        else:
+            sphere = model.Sphere(0, 0, 0, radius=0x7FFF, ident=ident)
+        spheres.append(sphere)
+    assign_poses(rng, spheres)
+    summary = ("Tree of %d hot nodes with a comb to level 12 and leaves that set and clear "
+               "every bit in each bank, and %d spheres." % (len(beats), len(spheres)))
+    return Case("hot_words", summary, beats, spheres)
+
+
+# ----------------------------------------------------------------------------
+# Single misses to every full-store bank
+# ----------------------------------------------------------------------------
+
+SINGLE_MISS_BASE = 2048
+
+
+def miss_single_case():
+    """Root and eight hot nodes, each with two children in full-store banks 2k and 2k + 1."""
+    rng = random.Random(8808)
+    beats = [model.Beat(0, model.node_word(0xFF, 0xFF, 1))]
+    spheres = []
+    identities = random_identities(rng, 16)
+    for child in range(8):
+        base = SINGLE_MISS_BASE + 34 * child
+        beats.append(model.Beat(1 + child, model.node_word(0x81, 0x81, base)))
+        upper_origin = model.child_origin((0, 0, 0), 0, child)
+        for offset, grandchild in enumerate((0, 7)):
+            address = base + offset
+            beats.append(model.Beat(address, model.node_word(0x01, 0, 0)))
+            origin = model.child_origin(upper_origin, 1, grandchild)
+            center = tuple(value + 0x2000 for value in origin)
+            spheres.append(model.Sphere(*center, radius=1, ident=identities[2 * child + offset]))
+    beats.sort(key=lambda beat: beat.address)
+    beats[-1].last = 1
+    spheres.sort(key=lambda sphere: sphere.center)
+    assign_poses(rng, spheres)
+    summary = ("Tree of %d nodes with one node in each full-store bank, and %d spheres that "
+               "each miss the hot store once." % (len(beats), len(spheres)))
+    return Case("miss_single", summary, beats, spheres)
+
+
+# ----------------------------------------------------------------------------
 # Case list
 # ----------------------------------------------------------------------------
 
@@ -605,7 +737,8 @@ def write_readme(cases, directory):
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     cases = [directed_case(), small_case(), random_hot_case(), random_miss_case(),
-             miss_bank_case(), ecc_case(), workload_case()]
+             miss_bank_case(), ecc_case(), workload_case(), hot_words_case(), miss_single_case(),
+             miss_spread_case()]
     for case in cases:
         case.write(CASE_DIR)
         case.report()

@@ -47,3 +47,7 @@ tb/cdu_tb_pt_west.sv
 tb/cdu_tb_scoreboard.sv
 tb/cdu_tb_stream_driver.sv
 tb/cdu_tb.sv
+
+// miss latency probe, bound into every cluster, so it stays out of the
+// sign-off bench, which reads no port inside the unit
+tb/cdu_tb_miss_probe.sv

@@ -543,6 +543,16 @@ module cdu_tb;
     check_event_counts();
   endtask
 
+  // RC counters and the live performance counters cleared at idle, with the
+  // scoreboard's totals
+  task automatic clear_counters();
+    for (logic [11:0] address = REG_CNT_CORR; address <= REG_CNT_MISSES; address += 12'd4) begin
+      u_axi.write(address, 32'd0);
+    end
+    u_axi.write(REG_PERF_CTRL, 32'd2);
+    u_scoreboard.restart_counts();
+  endtask
+
   // ==========================================================================
   // Pass-through
   // ==========================================================================
@@ -578,6 +588,148 @@ module cdu_tb;
     check_case_counters();
   endtask
 
+  // Another case on the running unit: the new tree is loaded over the old one,
+  // and every node that the new spheres visit is written by it
+  task automatic run_next_case(input string name, input int sphere_gap, input int load_gap, input int ready_percent);
+    read_case(name);
+    clear_counters();
+    set_pressure(sphere_gap, load_gap, ready_percent);
+    load_tree();
+    u_scoreboard.mark();
+    send_all_spheres();
+    drain(name);
+    sweep(name);
+    check_case_counters();
+  endtask
+
+  // Every stack entry of every context pushed and popped, and every bit of
+  // every hot-store bank read back, in each cluster
+  task automatic test_directed();
+    test_case("directed", 20, 10, 80);
+    run_next_case("hot_words", 0, 0, 100);
+    if (u_scoreboard.clusters_used() != 4) begin
+      report_error($sformatf("hot_words: only %0d clusters traversed spheres", u_scoreboard.clusters_used()));
+    end
+  endtask
+
+  // Four clusters with results waiting share the result port in turn
+  localparam int ROTATION_RESULTS = 16;
+
+  // Short spheres only, so that the drain does not wait for a long one
+  localparam int ROTATION_SPHERES   = 160;
+  localparam int ROTATION_VISIT_MAX = 40;
+
+  task automatic check_merge_rotation();
+    int counts [4];
+    int blocked;
+    int sent;
+    u_scoreboard.mark();
+    set_pressure(0, 0, 0);
+    sent = 0;
+    for (int i = 0; i < sphere_count && sent < ROTATION_SPHERES; i++) begin
+      if (expected_words[i][47:32] <= ROTATION_VISIT_MAX) begin
+        u_sphere_driver.push(sphere_words[i]);
+        sent++;
+      end
+    end
+    blocked = 0;
+    while (blocked < 400) begin
+      @(negedge clk);
+      blocked = (u_sphere_driver.idle() || (sph_valid === 1'b1 && sph_ready !== 1'b1)) ? blocked + 1 : 0;
+    end
+    u_scoreboard.start_cluster_log();
+    u_scoreboard.set_ready_percent(100);
+    while (u_scoreboard.cluster_log.size() < ROTATION_RESULTS) begin
+      @(negedge clk);
+    end
+    counts = '{0, 0, 0, 0};
+    for (int i = 0; i < ROTATION_RESULTS; i++) begin
+      counts[u_scoreboard.cluster_log[i]]++;
+    end
+    $display("first %0d results after a result stall, by cluster: %0d %0d %0d %0d",
+             ROTATION_RESULTS, counts[0], counts[1], counts[2], counts[3]);
+    for (int k = 0; k < 4; k++) begin
+      if (counts[k] < ROTATION_RESULTS / 4 - 1) begin
+        report_error($sformatf("cluster %0d delivered %0d of the first %0d results while all four held results",
+                               k, counts[k], ROTATION_RESULTS));
+      end
+    end
+    set_pressure(0, 0, 60);
+    drain("result rotation");
+  endtask
+
+  task automatic test_random();
+    test_case("random_hot", 30, 30, 60);
+    check_merge_rotation();
+    check_event_counts();
+  endtask
+
+  // Node address that a sphere of miss_single misses on: the tree holds one
+  // node per octant at each level, on the path of the sphere's centre
+  function automatic int single_miss_address(input logic [127:0] sphere);
+    int          address;
+    logic [31:0] word;
+    logic [2:0]  child;
+    logic [7:0]  nodemask;
+    address = 0;
+    for (int level = 0; level < 2; level++) begin
+      word = '0;
+      for (int i = 0; i < beat_count; i++) begin
+        if (tree_beats[i][46:32] == 15'(address)) begin
+          word = tree_beats[i][31:0];
+        end
+      end
+      child    = {sphere[47 - level], sphere[31 - level], sphere[15 - level]};
+      nodemask = word[7:0] & word[15:8];
+      address  = int'(word[30:16]);
+      for (int k = 0; k < 8; k++) begin
+        if (k < child && nodemask[k]) begin
+          address++;
+        end
+      end
+    end
+    return address;
+  endfunction
+
+  // One sphere at a time on an idle unit, until each cluster has missed on
+  // each full-store bank; the probe at the cluster ports times these misses
+  task automatic test_single_misses();
+    bit covered [4][16];
+    int missing;
+    int index;
+    int bank;
+    read_case("miss_single");
+    clear_counters();
+    set_pressure(0, 0, 100);
+    load_tree();
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 16; b++) begin
+        covered[k][b] = 1'b0;
+      end
+    end
+    missing = 64;
+    single_miss_phase = 1'b1;
+    for (int round = 0; round < 12 && missing > 0; round++) begin
+      for (int j = 0; j < sphere_count; j++) begin
+        index = (j + round) % sphere_count;
+        bank  = single_miss_address(sphere_words[index]) % 16;
+        u_sphere_driver.push(sphere_words[index]);
+        drain("single misses");
+        if (!covered[u_scoreboard.last_cluster][bank]) begin
+          covered[u_scoreboard.last_cluster][bank] = 1'b1;
+          missing--;
+        end
+      end
+    end
+    single_miss_phase = 1'b0;
+    if (missing > 0) begin
+      report_error($sformatf("single misses: %0d pairs of cluster and bank never met", missing));
+    end
+    check_register(REG_CNT_MISSES, u_scoreboard.results_counted, "CNT_MISSES, one a sphere");
+    check_register(REG_CNT_CORR, 32'd0, "CNT_CORR after single misses");
+    check_event_counts();
+  endtask
+
   // All four clusters miss on one bank
   task automatic test_miss_bank();
     logic [31:0] misses;
@@ -592,6 +744,8 @@ module cdu_tb;
       report_error("miss_bank: CNT_MISSES is 0");
     end
     $display("miss_bank: %0d misses, %0d lane slots waiting, every result present once", misses, waits);
+    run_next_case("miss_spread", 0, 0, 100);
+    test_single_misses();
   endtask
 
   // ==========================================================================
@@ -1227,6 +1381,13 @@ module cdu_tb;
       report_error($sformatf("lane slots counted %0d, the window holds %0d", slots, lane_count * cycles));
     end
 
+    // With full queues the prefetch hides every exit, so a lane that takes no
+    // spheres shows here as one lost slot a cycle
+    if (waits + empties > cycles / 4) begin
+      report_error($sformatf("%0d lane slots lost to waits and empty queues in %0d cycles with full queues",
+                             waits + empties, cycles));
+    end
+
     // spheres not yet accepted are dropped; every accepted one is checked
     u_sphere_driver.drop_pending();
     drain("workload");
@@ -1239,6 +1400,104 @@ module cdu_tb;
     check_register(REG_CNT_CORR, 32'd0, "CNT_CORR");
     check_register(REG_CNT_UNCORR, 32'd0, "CNT_UNCORR");
     check_register(REG_CNT_PARITY, 32'd0, "CNT_PARITY");
+    check_burst_slots(lane_count);
+    check_lanes_after_resets();
+  endtask
+
+  // Core resets while every lane fetches spheres as fast as the queues allow,
+  // then every lane must take spheres again: a window with full queues loses
+  // almost no slot to waits
+  localparam int FLOOD_RESETS = 12;
+
+  task automatic check_lanes_after_resets();
+    bit          aborted;
+    int          start_cycle;
+    int          end_cycle;
+    logic [31:0] cycles;
+    logic [31:0] waits;
+    logic [31:0] empties;
+
+    u_sphere_driver.set_gap(0);
+    for (int i = 0; i < 1200; i++) begin
+      u_sphere_driver.push(sphere_words[i]);
+    end
+    for (int event_index = 0; event_index < FLOOD_RESETS; event_index++) begin
+      core_reset({64'd0, EMPTY_ROOT_BEAT}, 1'b1);
+      wait_reset_settled();
+      wait_cycles(4 + 3 * (event_index % 8));
+    end
+    u_sphere_driver.set_hold(1'b1);
+    u_sphere_driver.drop_pending();
+    drain("flood of core resets");
+    u_scoreboard.set_empty_tree(1'b0);
+    u_load_driver.push({64'd0, root_beat()});
+    wait_load_written();
+
+    // spheres arrive at one a cycle, twice as fast as the lanes finish them,
+    // so the queues fill up during the first cycles and stay full
+    u_scoreboard.mark();
+    u_sphere_driver.set_hold(1'b0);
+    for (int i = 0; i < 700; i++) begin
+      u_sphere_driver.push(sphere_words[i]);
+    end
+    wait_cycles(200);
+    u_axi.write_full(REG_PERF_CTRL, 32'd3, TOGETHER, 0, 0, aborted, start_cycle);
+    wait_cycles(300);
+    u_axi.write_full(REG_PERF_CTRL, 32'd1, TOGETHER, 0, 0, aborted, end_cycle);
+    read_register(REG_PERF_CYCLES, cycles);
+    read_register(REG_PERF_WAITS, waits);
+    read_register(REG_PERF_EMPTIES, empties);
+    $display("after %0d core resets: %0d cycles with full queues, %0d waits, %0d empty slots",
+             FLOOD_RESETS, cycles, waits, empties);
+    if (waits + empties > cycles / 4) begin
+      report_error($sformatf("after core resets %0d lane slots lost to waits and empty queues in %0d cycles",
+                             waits + empties, cycles));
+    end
+    u_sphere_driver.drop_pending();
+    drain("full queues after core resets");
+  endtask
+
+  // From idle to idle, every lane slot of a burst is a visit, a conflict, a
+  // wait or an empty slot, and the visits are the model's
+  localparam int BURST_SPHERES = 200;
+
+  task automatic check_burst_slots(input int lane_count);
+    bit          aborted;
+    int          start_cycle;
+    int          end_cycle;
+    int          expected_visits;
+    logic [31:0] cycles;
+    logic [31:0] visits;
+    logic [31:0] conflicts;
+    logic [31:0] waits;
+    logic [31:0] empties;
+
+    u_axi.write_full(REG_PERF_CTRL, 32'd3, TOGETHER, 0, 0, aborted, start_cycle);
+    expected_visits = 0;
+    for (int i = 0; i < BURST_SPHERES; i++) begin
+      u_sphere_driver.push(sphere_words[sphere_count - 1 - i]);
+      expected_visits += expected_words[sphere_count - 1 - i][47:32];
+    end
+    drain("workload burst");
+    wait_cycles(20);
+    u_axi.write_full(REG_PERF_CTRL, 32'd1, TOGETHER, 0, 0, aborted, end_cycle);
+    read_register(REG_PERF_CYCLES, cycles);
+    read_register(REG_PERF_VISITS, visits);
+    read_register(REG_PERF_CONFLICTS, conflicts);
+    read_register(REG_PERF_WAITS, waits);
+    read_register(REG_PERF_EMPTIES, empties);
+    $display("burst of %0d spheres: %0d cycles, %0d visits, %0d conflicts, %0d waits, %0d empty slots",
+             BURST_SPHERES, cycles, visits, conflicts, waits, empties);
+    if (cycles != end_cycle - start_cycle) begin
+      report_error($sformatf("PERF_CYCLES %0d over a burst of %0d cycles", cycles, end_cycle - start_cycle));
+    end
+    if (visits != expected_visits) begin
+      report_error($sformatf("PERF_VISITS %0d over the burst, expected %0d", visits, expected_visits));
+    end
+    if (visits + conflicts + waits + empties != lane_count * cycles) begin
+      report_error($sformatf("lane slots counted %0d over the burst, %0d lanes for %0d cycles hold %0d",
+                             visits + conflicts + waits + empties, lane_count, cycles, lane_count * cycles));
+    end
   endtask
 
   // ==========================================================================
@@ -1247,6 +1506,27 @@ module cdu_tb;
 
   string test_name = "directed";
   int    seed      = 1;
+
+  // The probe stands only in the bench's own runs, since it reads ports of the
+  // clusters inside the unit
+  task automatic report_miss_latency();
+    int unmeasured;
+    if (miss_latency_max < 0) begin
+      return;
+    end
+    unmeasured = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (miss_latency_count[k][b] == 0) begin
+          unmeasured++;
+        end
+      end
+    end
+    if (unmeasured > 0) begin
+      report_error($sformatf("miss latency not measured for %0d pairs of cluster and bank", unmeasured));
+    end
+    $display("FIGURE miss_latency_cycles %0d", miss_latency_max);
+  endtask
 
   task automatic finish_bench();
     drain("final drain");
@@ -1258,6 +1538,7 @@ module cdu_tb;
              u_scoreboard.accepted_total, u_scoreboard.results_total, u_scoreboard.beats_total, u_east.received);
     $display("reset reach: core outputs low by edge %0d, register block outputs by s_axi_aclk edge %0d",
              u_checks.core_reach_worst, u_checks.axi_reach_worst);
+    report_miss_latency();
     if (error_count == 0) begin
       $display("test %s: %0d cycles", test_name, cycle);
       $display("BENCH PASS");
@@ -1292,8 +1573,8 @@ module cdu_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "directed":    test_case("directed", 20, 10, 80);
-      "random":      test_case("random_hot", 30, 30, 60);
+      "directed":    test_directed();
+      "random":      test_random();
       "random_miss": test_case("random_miss", 30, 5, 60);
       "miss_bank":   test_miss_bank();
       "ecc":         test_case("ecc", 15, 5, 80);

@@ -49,6 +49,25 @@ package cdu_tb_pkg;
   localparam logic [31:0] CLUSTER_FIELD = 32'h0C00_0000;
 
   // --------------------------------------------------------------------------
+  // Miss latency
+  // --------------------------------------------------------------------------
+
+  // Bound of the specification, from the cycle that loads the cluster's
+  // request register to the cycle that hands the word to the context
+  localparam int MISS_LATENCY_LIMIT  = 8;
+
+  // Cycles of the miss path inside the cluster that the boundary ports do not
+  // show: loading the request register, the miss port's input register and
+  // the fill buffer
+  localparam int MISS_CLUSTER_CYCLES = 3;
+
+  // Set while one sphere at a time misses on an idle unit, so every miss
+  // request is uncontended
+  bit single_miss_phase  = 1'b0;
+  int miss_latency_max   = -1;
+  int miss_latency_count [4][16];
+
+  // --------------------------------------------------------------------------
   // Error count
   // --------------------------------------------------------------------------
 
@@ -89,6 +108,21 @@ package cdu_tb_pkg;
     value = next_random(value);
     value = next_random(value);
     return value;
+  endfunction
+
+  function automatic void record_miss_latency(input int cluster, input int bank, input int latency);
+    if (cluster < 0 || cluster > 3) begin
+      report_error($sformatf("miss latency probe outside a cluster (%0d)", cluster));
+      return;
+    end
+    miss_latency_count[cluster][bank]++;
+    if (latency > miss_latency_max) begin
+      miss_latency_max = latency;
+    end
+    if (latency > MISS_LATENCY_LIMIT) begin
+      report_error($sformatf("uncontended miss from cluster %0d to bank %0d took %0d cycles, the bound is %0d",
+                             cluster, bank, latency, MISS_LATENCY_LIMIT));
+    end
   endfunction
 
 endpackage

@@ -49,6 +49,10 @@ module cdu_tb_scoreboard (
   int first_sphere_cycle = -1;
   int first_load_cycle   = -1;
   int last_load_cycle    = -1;
+  int last_cluster       = -1;
+
+  // clusters of the results since start_cluster_log
+  int cluster_log [$];
 
   // spheres accepted up to each cycle
   int accepted_by_cycle [IDS];
@@ -114,6 +118,10 @@ module cdu_tb_scoreboard (
     accepted_counted = 0;
     results_counted  = 0;
     overflow_counted = 0;
+  endtask
+
+  task automatic start_cluster_log();
+    cluster_log.delete();
   endtask
 
   task automatic mark();
@@ -195,6 +203,8 @@ module cdu_tb_scoreboard (
             done_normal[id] = 1'b1;
           end
           cluster_results[result[27:26]]++;
+          last_cluster = result[27:26];
+          cluster_log.push_back(result[27:26]);
         end
         results_total++;
         results_counted++;
