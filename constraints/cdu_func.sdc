@@ -145,3 +145,13 @@ set reset_inputs [get_ports {rst_n s_axi_aresetn}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Release is resampled by the synchronizers, so hold is not timed
 set_false_path -hold -from $reset_inputs
+
+# ------------------------------------------------------------------------------
+# Scan chains in functional mode
+# ------------------------------------------------------------------------------
+
+# With scan_en held at 0 no scan input reaches a register, which the
+# equivalence proof of the final netlist against the RTL (scan_en at 0,
+# chains absent from the RTL) shows. The chains are timed in shift mode.
+set_false_path -to [get_pins -hierarchical */SI]
+set_false_path -to [get_pins {u_cluster*/scan_in*}]

@@ -25,6 +25,13 @@ clock_tree_synthesis \
     -root_buf  BUFx24_ASAP7_75t_R \
     -buf_list  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
+# The top's registers were balanced against the clusters' insertion delay
+# but spread over 200 ps among themselves, so that port paths lost up to
+# 100 ps against the mean arrival that their budgets count from
+if {$level eq "top"} {
+    repair_clock_tree -max_skew 25 -rounds 4
+}
+
 report_clock_skew
 report_clock_latency
 

@@ -164,6 +164,22 @@ foreach chain $chains {
         }
         set head  [lindex $nearest 1]
         set chain [lsearch -all -inline -not -exact $chain $head]
+        # The cluster's chain ends in a lockup latch, which leaves half a
+        # cycle: the slice goes on at its flop nearest the cluster's pin
+        set out_box [[$cluster findITerm "scan_out\[[expr {$chain_index % 4}]\]"] getBBox]
+        set out_x   [expr {([$out_box xMin] + [$out_box xMax]) / 2}]
+        set out_y   [expr {([$out_box yMin] + [$out_box yMax]) / 2}]
+        set nearest {}
+        foreach flop $chain {
+            lassign [centre $flop] x y
+            set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $flop]
+            }
+        }
+        set next  [lindex $nearest 1]
+        set chain [linsert [lsearch -all -inline -not -exact $chain $next] 0 $next]
+
         set cluster_in [$cluster findITerm "scan_in\[[expr {$chain_index % 4}]\]"]
         $cluster_in disconnect
         [$head findITerm SI] connect [$scan_in getNet]

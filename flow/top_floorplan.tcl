@@ -89,16 +89,17 @@ puts [format "top: die %.3f x %.3f um, clusters %.3f x %.3f um, middle strip %.1
 # Pass-through stages
 # ------------------------------------------------------------------------------
 
-# The two register stages stand at a third and two thirds of the width, each
-# in a 24 um stretch of the middle strip, so that each of the three wires of
-# the stream is a third of the die. The credit return runs east to west. The
-# stages hold registers alone, which are found by their names' prefixes.
+# The two register stages stand at a quarter and three quarters of the
+# width, each in a 24 um stretch of the middle strip. The wires to the pins
+# then take a quarter of the die within the ports' budgets, and the wire
+# between the stages half of it in a whole cycle. The credit return runs east
+# to west. The stages hold registers alone, found by their names' prefixes.
 set stage_width 24.0
-foreach {name third prefixes} {
-    pass_first  1 {u_passthrough.stage_data u_passthrough.stage_side u_passthrough.stage_valid u_passthrough.pt_w_credit}
-    pass_second 2 {u_passthrough.pt_e_ u_passthrough.stage_credit}
+foreach {name share prefixes} {
+    pass_first  0.25 {u_passthrough.stage_data u_passthrough.stage_side u_passthrough.stage_valid u_passthrough.pt_w_credit}
+    pass_second 0.75 {u_passthrough.pt_e_ u_passthrough.stage_credit}
 } {
-    set x0     [expr {$die_width * $third / 3 - $stage_width / 2}]
+    set x0     [expr {$die_width * $share - $stage_width / 2}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [dbu $x0] [dbu [expr {$strip_bottom + $halo}]] \

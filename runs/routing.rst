@@ -1,0 +1,101 @@
+===================================
+First Routing of Both Levels
+===================================
+
+1 Runs
+======
+
+Both levels were taken from placement through the clock tree, hold repair in
+shift mode, global routing, detailed routing, a repair stage on the routed
+database, fill, extraction and the GDS stream (``make final-cluster
+final-top``). The stages repair and report timing at SS and FF in one session;
+every figure below is at SS for setup and at SS and FF for hold, on extracted
+parasitics, in func mode unless a row says otherwise.
+
+2 Cluster
+=========
+
+The cluster routes without a router violation or an open net on M2 to M6. Its
+tree has 918 buffers, an insertion delay of 399 to 416 ps and 17 ps of skew,
+with 50.6 ps of slew at the worst register at SS.
+
+The first whole sign-off run (commit ``8def8a0``, hold repaired at SS only)
+failed hold at FF on the write data of the sphere-queue memories:
+
+::
+
+    fail hold/func/FF: -0.012187 ns (at least 0),
+      u_sphere_queue.input_data[2]$_DFF_P_/QN to
+      u_sphere_queue.g_half[0].u_sram.u_ram/wd_in[2]; 128 of 43895 endpoints miss
+
+The memories want about 50 ps of hold at every corner, and the flow had timed
+hold at SS alone. The repair stages now load SS and FF together, which added
+5,600 hold buffers and took the cell count from 65,778 after placement to
+73,210 after routing.
+
+============================== ================= =================
+Figure (cluster)               SS only           SS and FF
+============================== ================= =================
+Setup WNS, extracted           +23.8 ps          +31.4 ps
+Hold WNS, extracted            +16.2 ps (SS)     +9.6 ps (SS, FF)
+Hold at FF, sign-off           -12.2 ps          see the README
+Router violations              0                 0
+Cells, fill and taps aside     69,337            73,210
+============================== ================= =================
+
+3 Top
+=====
+
+The top routes on M2 to M7 without a router violation or an open net. Four
+problems showed up on the way and were fixed in this order.
+
+- The far banks' requests, read data and gather crossed the die in one cycle
+  (-234 ps after placement with repair on an M4 wire estimate). The RTL now
+  buffers each request at its bank, decodes SEC-DED per cluster after the
+  gather and gathers on a registered pick; the miss takes the bound's 8
+  cycles. Placement with repair then met timing (+5.7 ps on that estimate).
+- clk_axi came 414 ps after clk at the register block, because repair had
+  buffered the divider's output, which also drove the phase logic and a scan
+  input, and hold could not be repaired on that net (-295 ps). The divided
+  clock now has a flop of its own that drives only the mux and stays off the
+  chains. Hold at the top went to +9.6 ps.
+- Repair had swapped the top to 30.3% SLVT cells, over the limit of 25%. The
+  top's repairs now keep to RVT and LVT, and only the repair stage on the
+  routed database may use SLVT. This cost setup: -0.65 ps became -77 ps, then
+  -36 ps after the routed repair.
+- The rest were scan inputs timed in func mode (the chain from scan_in to a
+  cluster, and the clusters' lockup latches into the top's slices, which have
+  half a cycle) and the pass-through's output stage, whose wire to the east
+  pins took 330 ps. Each chain now starts at the slice flop nearest its pin
+  and goes on at the flop nearest the cluster's scan output, the pass-through
+  stages stand at a quarter and three quarters of the width, and func mode
+  no longer times the scan inputs, which equivalence with scan_en at 0 shows
+  to be unused there. That run placed differently and missed by 137 ps on
+  input ports: the load handler's registers were clocked 100 ps before the
+  bank register that the ports' mean arrival named, since the tree had
+  balanced the top's registers against the clusters' insertion delay but
+  spread them over 200 ps among themselves.
+- The top's tree is now evened out after it is built (repair_clock_tree with
+  a skew limit of 25 ps). Global routing still read -96 ps, and the repair
+  on the routed database closed setup.
+
+The table gives the flow's own figures of each top run by the commit that
+made it.
+
+============================== ============ ============ ============ ============
+Figure (top)                   779ae35      10a294f      a4b8d89      a1d3b0f
+============================== ============ ============ ============ ============
+Setup WNS, extracted           -2.14 ps     -0.65 ps     -35.7 ps     +12.2 ps
+Setup TNS                      -2.14 ps     -0.71 ps     -287 ps      0 ps
+Hold WNS (SS, FF from 10a294f) -249.9 ps    +9.6 ps      +9.8 ps      +18.8 ps
+SLVT share                     31.2%        30.3%        0.3%         1.5%
+Cells, fill and taps aside     52,138       54,872       55,208       53,300
+Router violations              0            0            0            0
+============================== ============ ============ ============ ============
+
+4 Not checked here
+==================
+
+The figures above come from the flow's own extraction and timer. Sign-off's
+figures, flat timing and IR drop are in the README with the runs that made
+them.
