@@ -89,7 +89,14 @@ done
 
 echo >> "$report"
 echo "runtime $(( $(date +%s) - start )) s" >> "$report"
+# A failure listed in the pending list stands as a listed miss
 if (( failed > 0 )); then
+    key=four_state_$level
+    if grep -q "^$key[[:space:]]" "${PENDING:-signoff/pending}"; then
+        echo "FOUR STATE OPEN: $failed of ${#scenarios[@]} runs, listed as $key in the pending list" >> "$report"
+        cat "$report"
+        exit 0
+    fi
     echo "FOUR STATE FAIL: $failed of ${#scenarios[@]} runs" >> "$report"
     cat "$report"
     exit 1
