@@ -115,11 +115,11 @@ build/$(1)/reports/3_place_$(2).rpt: build/$(1)/stamps/report_$(2).sha build/$(1
 endef
 
 define layout_picture
-build/$(1)/stamps/picture.sha: FORCE build/$(1)/stamps/3_place.sha
-	$$(call stamp,flow/picture.tcl build/$(1)/stamps/3_place.sha,$$(OPENROAD))
+build/$(1)/stamps/picture.sha: FORCE build/$(1)/stamps/6_final.sha
+	$$(call stamp,flow/picture.tcl build/$(1)/stamps/6_final.sha,$$(OPENROAD))
 
-build/$(1)/layout_$(1).png: build/$(1)/stamps/picture.sha build/$(1)/3_place.def
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=build/$(1)/3_place.def PNG=$$@ \
+build/$(1)/layout_$(1).png: build/$(1)/stamps/picture.sha build/$(1)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=build/$(1)/6_final.def PNG=$$@ \
 	    $(if $(filter top,$(1)),CLUSTER_LEF=build/cluster/abstract/cdu_cluster.lef) \
 	    $(OPENROAD) flow/picture.tcl > build/$(1)/logs/picture.log 2>&1 \
 	    || { tail -n 30 build/$(1)/logs/picture.log; exit 1; }
