@@ -83,7 +83,7 @@ The table gives the flow's own figures of each top run by the commit that
 made it.
 
 ============================== ============ ============ ============ ============
-Figure (top)                   779ae35      10a294f      a4b8d89      a1d3b0f
+Figure (top)                   779ae35      10a294f      a4b8d89      99ece62
 ============================== ============ ============ ============ ============
 Setup WNS, extracted           -2.14 ps     -0.65 ps     -35.7 ps     +12.2 ps
 Setup TNS                      -2.14 ps     -0.71 ps     -287 ps      0 ps
