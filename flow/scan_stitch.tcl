@@ -134,10 +134,9 @@ proc free_output_port {name} {
 # Cluster: chain k runs from scan_in[k] to a lockup latch that drives
 # scan_out[k]. The latch is open while the clock is low, so the next chain's
 # first flop, clocked later at the top, still takes the bit of this cycle.
-# Top: chain k runs from scan_in[k] through the slice's flop nearest that
-# pin to cluster k/4, chain k%4, and from the cluster's scan output through
-# the rest of the top's slice k to scan_out[k]. The head flop keeps the
-# long wire to the cluster off the port's budget.
+# Top: chain k runs from the scan output of cluster k/4, chain k%4, through
+# the top's slice k to scan_out[k]; scan_in[k] reaches the cluster in the RTL,
+# which the equivalence of the cluster's inputs needs.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set clusters     [instances_of cdu_cluster]
 set chain_index  0
@@ -150,20 +149,6 @@ foreach chain $chains {
         set cluster [lindex $clusters [expr {$chain_index / 4}]]
         set in_net  [output_net $cluster "scan_out\[[expr {$chain_index % 4}]\]"]
 
-        set scan_in  [$block findBTerm "scan_in\[$chain_index\]"]
-        set pin_box  [[lindex [$scan_in getBPins] 0] getBBox]
-        set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set nearest  {}
-        foreach flop $chain {
-            lassign [centre $flop] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $flop]
-            }
-        }
-        set head  [lindex $nearest 1]
-        set chain [lsearch -all -inline -not -exact $chain $head]
         # The cluster's chain ends in a lockup latch, which leaves half a
         # cycle: the slice goes on at its flop nearest the cluster's pin
         set out_box [[$cluster findITerm "scan_out\[[expr {$chain_index % 4}]\]"] getBBox]
@@ -179,11 +164,6 @@ foreach chain $chains {
         }
         set next  [lindex $nearest 1]
         set chain [linsert [lsearch -all -inline -not -exact $chain $next] 0 $next]
-
-        set cluster_in [$cluster findITerm "scan_in\[[expr {$chain_index % 4}]\]"]
-        $cluster_in disconnect
-        [$head findITerm SI] connect [$scan_in getNet]
-        $cluster_in connect [output_net $head QN]
     }
 
     set previous $in_net

@@ -3,8 +3,8 @@ Run Table
 =========
 
 Each row is one run that decided something. Slacks are setup at SS in func
-mode with placement-estimated wires; hold, overflow and DRC need the clock
-tree and routing, which no run has reached yet.
+mode, on placement-estimated wires up to row 5 and row 6, on extracted
+parasitics from row 7 on; hold is the worst of SS and FF from row 9 on.
 
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Overfl. DRC   Area um2  Record
@@ -14,7 +14,17 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 3    cluster placement        3568356   -171.75      -637.75    not run      0       n/a   12,747    placement.rst
 4    cluster placement        e380794   -1.32        -2.11      not run      0       n/a   12,747    placement.rst
 5    top placement            3568356   -506.32      -352,826   not run      14 (1)  n/a   6,239     placement.rst
+6    top placement, M4 est.   779ae35   +5.66 (2)    0          not run      n/a     n/a   n/a       routing.rst
+7    cluster routed, SS       8def8a0   +23.80       0          +16.24       0       0     n/a       routing.rst
+8    top routed               779ae35   -2.14        -2.14      -249.93      0       0     n/a       routing.rst
+9    cluster routed, SS+FF    10a294f   +31.43       0          +9.59        0       0     13,602    routing.rst
+10   top routed               10a294f   -0.65        -0.71      +9.60        0       0     n/a       routing.rst
+11   top routed, no SLVT      a4b8d89   -35.68       -287.23    +9.79        0       0     n/a       routing.rst
+12   cluster sign-off         99ece62   +31.27       0          +9.27        0       0     13,602    signoff.csv
+13   top routed               99ece62   +12.21       0          +18.79       0       0     n/a       routing.rst
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
 centre of the middle strip. Area is standard-cell area without macros.
+(2) After repair on a wire estimate of M4's resistance, the re-pipelined miss
+path; run 5's estimate read -234 ps on the same terms.
