@@ -72,3 +72,33 @@ reason = "scan flops and chains are added in layout; the RTL has the scan ports 
 what   = "constant_output"
 names  = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["load_data[48]", "load_data[49]", "load_data[50]", "load_data[51]", "load_data[52]", "load_data[53]", "load_data[54]", "load_data[55]", "load_data[56]", "load_data[57]", "load_data[58]", "load_data[59]", "load_data[60]", "load_data[61]", "load_data[62]", "load_data[63]"]
+reason = "bits 63:48 of a load beat are reserved and ignored (interface specification, load beat format)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "register addresses are byte addresses whose bits 1:0 are ignored (interface specification, register block)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wstrb[3]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "byte 3 of every writable register holds no field, so its strobe and data bits select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[7]", "s_axi_wdata[15]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]"]
+reason = "reserved bits of the writable registers CTRL, ERR_INJECT and PERF_CTRL (interface specification, register map)"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["u_cluster*.res_data"]
+to     = ["u_result_merge.held_data"]
+reason = "bits 31:26 of each cluster's result are tied low in the cluster, so its timing view gives them no arc and they read as asynchronous"
