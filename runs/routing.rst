@@ -78,24 +78,51 @@ problems showed up on the way and were fixed in this order.
 - The top's tree is now evened out after it is built (repair_clock_tree with
   a skew limit of 25 ps). Global routing still read -96 ps, and the repair
   on the routed database closed setup.
+- A head flop between each scan_in pin and its cluster changed the clusters'
+  inputs against the RTL, which the top's equivalence failed on; it was
+  taken out at 24079e2, since the clusters' scan inputs are no longer timed
+  in func mode.
 
 The table gives the flow's own figures of each top run by the commit that
 made it.
 
 ============================== ============ ============ ============ ============
-Figure (top)                   779ae35      10a294f      a4b8d89      99ece62
-============================== ============ ============ ============ ============
-Setup WNS, extracted           -2.14 ps     -0.65 ps     -35.7 ps     +12.2 ps
-Setup TNS                      -2.14 ps     -0.71 ps     -287 ps      0 ps
-Hold WNS (SS, FF from 10a294f) -249.9 ps    +9.6 ps      +9.8 ps      +18.8 ps
-SLVT share                     31.2%        30.3%        0.3%         1.5%
-Cells, fill and taps aside     52,138       54,872       55,208       53,300
-Router violations              0            0            0            0
-============================== ============ ============ ============ ============
+Figure (top)                   779ae35      10a294f      a4b8d89      99ece62      24079e2
+============================== ============ ============ ============ ============ ============
+Setup WNS, extracted           -2.14 ps     -0.65 ps     -35.7 ps     +12.2 ps     +4.8 ps
+Setup TNS                      -2.14 ps     -0.71 ps     -287 ps      0 ps         0 ps
+Hold WNS (SS, FF from 10a294f) -249.9 ps    +9.6 ps      +9.8 ps      +18.8 ps     +20.3 ps
+SLVT share                     31.2%        30.3%        0.3%         1.5%         0.4%
+Cells, fill and taps aside     52,138       54,872       55,208       53,300       56,993
+Router violations              0            0            0            0            0
+============================== ============ ============ ============ ============ ============
 
-4 Not checked here
-==================
+4 Sign-off
+==========
 
-The figures above come from the flow's own extraction and timer. Sign-off's
-figures, flat timing and IR drop are in the README with the runs that made
-them.
+The cluster's whole run (``signoff run signoff/cdu_cluster.toml --record``
+on the build of ``99ece62``) passed 26 checks and failed one:
+
+::
+
+    FAIL  ir           1 of 2 items passed, 3556 s
+            fail drop/VSS: 1.012 % (at most 1), 7.08 mV at clkbuf_leaf_147_clk (83.376, 75.06)
+
+The top's whole run on the build of ``24079e2`` had not ended when the
+session stopped. Besides rows of the pending list that the run found met, it
+had reported these misses:
+
+::
+
+    OPEN  structure    fail unread_input: 38 unread inputs not listed under [[allow]] ...
+    OPEN  crossings    fail unlisted/func: 16 crossings with no [[crossing]] entry:
+                       u_cluster0.res_data[31] (asynchronous) to u_result_merge.held_data[31] (clk) ...
+    OPEN  slack        fail setup/func/SS: -0.00088 ns, load_data[14] to
+                       u_load_handler.beat_word[14]$_DFFE_PP_/D; 1 of 8553 endpoints miss
+                       fail hold/shift/FF: -0.001525 ns, u_counters.u_uncorrectable.count[1]$_SDFF_PP0_/QN
+                       to u_load_handler.hld_addr[0]$_DFFE_PP_/SI; 2 of 15419 endpoints miss
+
+The unread inputs are reserved bits, and the crossings are result bits that
+the cluster ties low; both are now listed in the top's configuration, not yet
+re-run. The slack misses stand in the pending list. Routing, power, IR, DRC,
+clocks, the constraint checks, record and levels were not reached.

@@ -23,6 +23,7 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 12   cluster sign-off         99ece62   +31.27       0          +9.27        0       0     13,602    signoff.csv
 13   top routed               99ece62   +12.21       0          +18.79       0       0     n/a       routing.rst
 14   top routed               24079e2   +4.77        0          +20.26       0       0     n/a       routing.rst
+15   top sign-off, partial    24079e2   -0.88        -0.88      -1.53        0       n/a   n/a       routing.rst
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
