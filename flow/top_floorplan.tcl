@@ -12,10 +12,13 @@ set block [ord::get_db_block]
 
 # place_macro moves each memory a few nm so that its M4 pins lie on tracks
 proc place_block {inst x y orientation halo} {
+    $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus LOCKED
-    set h [dbu $halo]
-    odb::dbBox_create $inst $h $h $h $h
+    if {[$inst getHalo] eq "NULL"} {
+        set h [dbu $halo]
+        odb::dbBox_create $inst $h $h $h $h
+    }
 }
 
 proc port_names {patterns} {
@@ -59,13 +62,27 @@ set_layer_values
 # Clusters and banks
 # ------------------------------------------------------------------------------
 
-# Clusters u_cluster0 to u_cluster3 west to east, on the site grid
+# Clusters u_cluster0 to u_cluster3 west to east, on the site grid. Each one
+# starts at most cluster_gap east of the one before it: place_macro moves a
+# block onto the routing tracks, so the gap is measured after it and the
+# block goes one site west where that move widened it.
 set row_start [expr {($die_width - $row_width) / 2}]
 set cluster_x {}
+set east_edge {}
 foreach cluster $clusters {
-    set x [expr {$site_width * round(($row_start + [llength $cluster_x] * ($cluster_width + $cluster_gap)) / $site_width)}]
+    if {$east_edge eq ""} {
+        set x [expr {$site_width * round($row_start / $site_width)}]
+    } else {
+        set x [expr {$site_width * floor(($east_edge + $cluster_gap) / $site_width + 1e-6)}]
+    }
     place_block $cluster $x $south_strip R0 $halo
-    lappend cluster_x $x
+    set west [microns [[$cluster getBBox] xMin]]
+    if {$east_edge ne "" && $west - $east_edge > $cluster_gap + 1e-6} {
+        place_block $cluster [expr {$x - $site_width}] $south_strip R0 $halo
+        set west [microns [[$cluster getBBox] xMin]]
+    }
+    lappend cluster_x $west
+    set east_edge [microns [[$cluster getBBox] xMax]]
 }
 
 # Node banks: eight pairs, two over each cluster at a quarter and three
