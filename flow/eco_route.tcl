@@ -15,13 +15,25 @@ if {$level eq "top"} {
     unset_dont_use {*_ASAP7_75t_SL}
 }
 
+# The repair prices only the nets that can decide timing exactly. At the top,
+# sign-off's extraction read 5.7 ps less setup and 6.8 ps less shift-mode
+# hold than the repair's own figures of the first full pass, so the top aims
+# 10 ps over both; eco_shift.tcl repairs shift-mode hold after it.
+if {$level eq "top"} {
+    set setup_margin 10
+    set hold_margin  10
+} else {
+    set setup_margin 3
+    set hold_margin  5
+}
 set_extraction_rules_file $platform/rcx_patterns.rules
 repair_routed_timing \
     -rounds       4 \
-    -setup_margin 3 \
-    -hold_margin  5 \
+    -setup_margin $setup_margin \
+    -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args   [list -droute_time_limit 1800]
+
 
 set faults [check_wiring]
 puts "eco_route: wiring faults $faults"

@@ -5,7 +5,7 @@
 # Hold is repaired and reported at the fast corner as well as the slow
 set ::env(CORNERS) {SS FF}
 source [file dirname [info script]]/common.tcl
-load_design 5_eco
+load_design 5_eco_shift
 set ::clock_tree_built 1
 read_constraints func
 

@@ -68,7 +68,8 @@ $(foreach level,cluster top, \
     $(eval $(call layout_stage,$(level),5_global_route,global_route,4_hold)) \
     $(eval $(call layout_stage,$(level),5_route,detail_route,5_global_route)) \
     $(eval $(call layout_stage,$(level),5_eco,eco_route,5_route)) \
-    $(eval $(call layout_stage,$(level),6_final,final,5_eco)))
+    $(eval $(call layout_stage,$(level),5_eco_shift,eco_shift,5_eco,$(SDC_SHIFT_$(level)))) \
+    $(eval $(call layout_stage,$(level),6_final,final,5_eco_shift)))
 
 # ------------------------------------------------------------------------------
 # GDS
