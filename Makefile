@@ -179,16 +179,30 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-# Whole sign-off, cluster first, on what the flow has built; a level whose
-# layout is missing fails here by name
+# Whole sign-off from the sources: both levels to GDS, the sign-off command on
+# the cluster and then on the top, one run at a time, and the project's own
+# checks. Every step runs even after a failure; the verdicts go to
+# build/signoff-verdicts.txt and the target fails if any step failed.
+SIGNOFF_ARGS ?=
+SIGNOFF_OWN  := check-layout check-slack checks-final equiv-cluster equiv-top
+
 .PHONY: signoff
-signoff:
+signoff: final-cluster abstract-cluster final-top
+	status=0; rm -f $(BUILD)/signoff-verdicts.txt; \
 	for config in $(CONFIG_cluster) $(CONFIG_top); do \
-	    for file in $$(sed -n 's/^\(def\|gds\|synth\) *= *"\(.*\)"/\2/p' $$config); do \
-	        test -f $$file || { echo "$$config: $$file is missing"; exit 1; }; \
-	    done; \
-	    signoff run $$config; \
-	done
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-$$name.log 2>&1 || status=1; \
+	    echo "$$name: $$(grep '^SIGNOFF' $(BUILD)/signoff-$$name.log | tail -n 1)" >> $(BUILD)/signoff-verdicts.txt; \
+	done; \
+	for check in $(SIGNOFF_OWN); do \
+	    if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff-$$check.log 2>&1; then \
+	        echo "$$check: passed" >> $(BUILD)/signoff-verdicts.txt; \
+	    else \
+	        echo "$$check: failed" >> $(BUILD)/signoff-verdicts.txt; status=1; \
+	    fi; \
+	done; \
+	cat $(BUILD)/signoff-verdicts.txt; \
+	test $$status -eq 0
 
 # ------------------------------------------------------------------------------
 # Placed slack against the pending list
