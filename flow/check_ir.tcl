@@ -46,16 +46,81 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set wires "estimated from placement"
 }
 
-set activity $::env(ACTIVITY)
+# Share of the signal nets whose driver took its activity from the dump,
+# names compared without their escapes
+proc annotated_share {report} {
+    set annotated [dict create]
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(?:vcd|saif)\s+(\S+)\s*$} $line -> pin]} {
+            dict set annotated [string map {\\ {}} $pin] 1
+        }
+    }
+    close $file
+    set nets   0
+    set driven 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                lappend drivers [string map {\\ {}} [$bterm getName]]
+            }
+        }
+        if {[llength $drivers] == 0} {
+            continue
+        }
+        incr nets
+        foreach driver $drivers {
+            if {[dict exists $annotated $driver]} {
+                incr driven
+                break
+            }
+        }
+    }
+    return [list $driven $nets]
+}
+
+# A dump that names too few of the level's nets, an empty one or one of
+# the wrong scope, stops the check rather than reading as the timer's
+# default activity, and leaves the top no cluster figures
+set activity       $::env(ACTIVITY)
+set activity_scope [expr {[info exists ::env(ACTIVITY_SCOPE)] ? $::env(ACTIVITY_SCOPE) : ""}]
+set least_share    95.0
 if {$activity eq ""} {
     set_power_activity -input -activity $::env(INPUT_ACTIVITY)
     set activity_label "input activity $::env(INPUT_ACTIVITY)"
-} elseif {[string match *.saif* $activity]} {
-    read_saif $activity
-    set activity_label [file tail $activity]
 } else {
-    read_vcd $activity
-    set activity_label [file tail $activity]
+    if {![file readable $activity] || [file size $activity] == 0} {
+        unreadable activity_$level "no activity in $activity"
+        verdict check_ir
+    }
+    if {[string match *.saif* $activity]} {
+        set reader [list read_saif -scope $activity_scope $activity]
+    } else {
+        set reader [list read_vcd -scope $activity_scope -nets $activity]
+    }
+    if {[catch $reader message]} {
+        unreadable activity_$level "[file tail $activity] at $activity_scope: $message"
+        verdict check_ir
+    }
+    report_activity_annotation -report_annotated > $work/annotated.txt
+    lassign [annotated_share $work/annotated.txt] driven nets
+    set net_share [expr {$nets == 0 ? 0.0 : 100.0 * $driven / $nets}]
+    set activity_label "[file tail $activity] at $activity_scope"
+    figure activity_$level [format "%.1f%% of %d nets annotated from %s" $net_share $nets $activity_label]
+    if {$net_share < $least_share} {
+        unreadable activity_$level [format "%.1f%% of nets annotated from %s, at least %.0f%%" \
+            $net_share $activity_label $least_share]
+        verdict check_ir
+    }
 }
 
 set memory_power 0.0

@@ -29,12 +29,28 @@ SPEF_top            ?= build/top/$(CHECK_STAGE_top).spef
 $(if $(filter estimate extracted,$(PARASITICS)),,$(error PARASITICS is estimate or extracted, not $(PARASITICS)))
 
 # Power and drop at the typical corner, as sign-off takes them. Switching
-# activity comes from a SAIF or VCD of the workload on the level's netlist,
-# else from the same activity on every input.
-IR_CORNER           ?= TT
-ACTIVITY_cluster    ?=
-ACTIVITY_top        ?=
-INPUT_ACTIVITY      ?= 0.1
+# activity comes from a dump of the workload on both levels' netlists,
+# which the cluster reads at one of its four copies. Without the netlists
+# of the checked stage, or with ACTIVITY_cluster or ACTIVITY_top set
+# empty, every input of that level takes the same activity instead.
+IR_CORNER                ?= TT
+INPUT_ACTIVITY           ?= 0.1
+ACTIVITY_SIM             ?= tools/activity_sim.sh
+ACTIVITY_CASE            ?= workload
+ACTIVITY_CYCLES          ?= 500
+ACTIVITY_DIR             ?= build/activity
+ACTIVITY_NETLIST_cluster  = build/cluster/$(CHECK_STAGE_cluster).v
+ACTIVITY_NETLIST_top      = build/top/$(CHECK_STAGE_top).v
+ACTIVITY_DUMP            := $(ACTIVITY_DIR)/$(CHECK_STAGE_cluster)_$(CHECK_STAGE_top)/$(ACTIVITY_CASE).vcd
+ACTIVITY_SCOPE_top       ?= cdu_tb/dut
+ACTIVITY_SCOPE_cluster   ?= cdu_tb/dut/u_cluster0
+
+ifneq ($(wildcard $(ACTIVITY_NETLIST_cluster)),)
+ifneq ($(wildcard $(ACTIVITY_NETLIST_top)),)
+ACTIVITY_cluster         ?= $(ACTIVITY_DUMP)
+ACTIVITY_top             ?= $(ACTIVITY_DUMP)
+endif
+endif
 
 sta_environment = \
     FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(STA_THREADS) \
@@ -109,13 +125,31 @@ check-size:
 	$(call sta_run,top,check_size,size_top) || status=1; \
 	exit $$status
 
+# The dump follows the netlists' and the bench's content, so a rebuilt
+# stage is simulated again; the netlists are no prerequisite, so that the
+# check never starts the layout flow
+ACTIVITY_INPUTS = $(ACTIVITY_NETLIST_cluster) $(ACTIVITY_NETLIST_top) $(ACTIVITY_SIM) \
+    tb/bench.f $(wildcard tb/*.sv tb/models/*.v) \
+    $(wildcard tests/cases/$(ACTIVITY_CASE).*.hex) tests/cell_models.sh
+
+$(ACTIVITY_DUMP:.vcd=.sha): FORCE
+	$(call stamp,$(ACTIVITY_INPUTS),$(ACTIVITY_CASE) $(ACTIVITY_CYCLES))
+
+$(ACTIVITY_DUMP): $(ACTIVITY_DUMP:.vcd=.sha)
+	ACTIVITY_CYCLES=$(ACTIVITY_CYCLES) $(ACTIVITY_SIM) $(@D)/sim $@ \
+	    $(ACTIVITY_NETLIST_cluster) $(ACTIVITY_NETLIST_top) $(ACTIVITY_CASE)
+
+.PHONY: activity
+activity: $(ACTIVITY_DUMP)
+
 # The top's drop takes each cluster's power from the cluster's own analysis
 .PHONY: check-ir
 ir_environment = \
-    CORNER=$(IR_CORNER) ACTIVITY=$(ACTIVITY_$(1)) INPUT_ACTIVITY=$(INPUT_ACTIVITY) \
+    CORNER=$(IR_CORNER) INPUT_ACTIVITY=$(INPUT_ACTIVITY) \
+    ACTIVITY=$(ACTIVITY_$(1)) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE_$(1)) \
     $(if $(filter extracted,$(PARASITICS)),SPEF=$(SPEF_$(1)))
 
-check-ir:
+check-ir: $(filter $(ACTIVITY_DUMP),$(ACTIVITY_cluster) $(ACTIVITY_top))
 	@status=0; \
 	$(call sta_run,cluster,check_ir,ir_cluster,$(call ir_environment,cluster)) || status=1; \
 	$(call sta_run,top,check_ir,ir_top,$(call ir_environment,top)) || status=1; \

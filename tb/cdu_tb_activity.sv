@@ -1,0 +1,53 @@
+// ============================================================================
+// cdu_tb_activity.sv  Switching activity dump over steady traffic
+// ============================================================================
+
+// Bound into the bench for the activity run alone. With
+// +activity_vcd=FILE it waits until the unit stops taking spheres for 16
+// cycles, the bench's own sign of full queues, then dumps the unit for
+// +activity_cycles=N cycles of clk and ends the run, so that the dump
+// holds neither the reset nor the node-store load.
+module cdu_tb_activity (
+  input logic clk,
+  input logic sph_valid,
+  input logic sph_ready
+);
+
+  string path;
+  int    cycles;
+  int    blocked;
+  int    cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin
+    cycle = 0;
+    if ($value$plusargs("activity_vcd=%s", path)) begin
+      if (!$value$plusargs("activity_cycles=%d", cycles)) begin
+        cycles = 2000;
+      end
+      blocked = 0;
+      while (blocked < 16) begin
+        @(negedge clk);
+        blocked = (sph_valid === 1'b1 && sph_ready !== 1'b1) ? blocked + 1 : 0;
+      end
+      @(posedge clk);
+      $display("activity: dump of %0d cycles from cycle %0d", cycles, cycle);
+      $dumpfile(path);
+      $dumpvars(0, cdu_tb.dut);
+      repeat (cycles) @(posedge clk);
+      $dumpflush;
+      $display("activity: dump closed at cycle %0d", cycle);
+      $finish;
+    end
+  end
+
+endmodule
+
+bind cdu_tb cdu_tb_activity u_activity (
+  .clk       (clk),
+  .sph_valid (sph_valid),
+  .sph_ready (sph_ready)
+);
