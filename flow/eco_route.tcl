@@ -17,10 +17,13 @@ if {$level eq "top"} {
 
 # The repair prices only the nets that can decide timing exactly. At the top,
 # sign-off's extraction read 5.7 ps less setup and 6.8 ps less shift-mode
-# hold than the repair's own figures of the first full pass, so the top aims
-# 10 ps over both; eco_shift.tcl repairs shift-mode hold after it.
+# hold than the repair's own figures of the first full pass, and flat timing
+# of both levels read 19 ps less setup on the pass-through outputs, whose
+# budgets count there from the mean arrival of all registers, the clusters'
+# included. The top therefore aims 20 ps over setup and 10 ps over hold;
+# eco_shift.tcl repairs shift-mode hold after it.
 if {$level eq "top"} {
-    set setup_margin 10
+    set setup_margin 20
     set hold_margin  10
 } else {
     set setup_margin 3
