@@ -4,7 +4,8 @@ Run Table
 
 Each row is one run that decided something. Slacks are setup at SS in func
 mode, on placement-estimated wires up to row 5 and row 6, on extracted
-parasitics from row 7 on; hold is the worst of SS and FF from row 9 on.
+parasitics from row 7 on; hold is the worst of SS and FF from row 9 on, and
+of both modes from row 18 on.
 
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Overfl. DRC   Area um2  Record
@@ -24,6 +25,11 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 13   top routed               99ece62   +12.21       0          +18.79       0       0     n/a       routing.rst
 14   top routed               24079e2   +4.77        0          +20.26       0       0     n/a       routing.rst
 15   top sign-off, partial    24079e2   -0.88        -0.88      -1.53        0       n/a   n/a       routing.rst
+16   cluster, M5 at 2.7 um    ef6b0be   +17.90       0          +10.17       0       0     13,602    second_pass.rst
+17   cluster ir and slack     ef6b0be   +17.78       0          +9.11        0       n/a   13,602    second_pass.rst
+18   top routed, shift stage  29b46c6   +15.92       0          +10.94       0       0     n/a       second_pass.rst
+19   top routed, 20 ps margin 6c501eb   +23.61       0          +10.32       0       0     n/a       second_pass.rst
+20   cluster sign-off, whole  6c501eb   +17.78       0          +9.11        0       0     13,602    signoff.csv
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the

@@ -1,0 +1,120 @@
+=====================================
+Second Pass: Supply Grid and Margins
+=====================================
+
+1 Cluster Supply Grid
+=====================
+
+The cluster's first whole sign-off run failed static IR drop on VSS by
+0.09 mV. The worst points all lay at the west end of rows that start at a
+memory's halo (x = 82.89 um), where the M2 rail reached the next M5 strap
+only after up to 5.4 um:
+
+::
+
+    clkbuf_leaf_147_clk,VSS,M1,83.3760,75.0600,0.007084
+    PHY_EDGE_ROW_274_2_Left_1633,VSS,M1,82.8900,75.0600,0.007059
+    clkbuf_7_18__f_clk,VSS,M1,83.5380,75.0600,0.006917
+
+The average drop was 0.36 mV, so the grid as a whole was not short of metal.
+The M5 straps now run at 2.7 um, half the M6 pitch (commit ``ef6b0be``), so
+that no row end lies more than 2.7 um from a strap. The straps take about
+14% of the M5 tracks in place of 7%.
+
+The table compares the two grids on the routed cluster. Sign-off figures come
+from ``signoff run signoff/cdu_cluster.toml --only ir,slack`` on the build
+of ``ef6b0be``; its cluster is the one that later commits build.
+
+=================================== ============== ==============
+Figure (cluster)                    M5 at 5.4 um   M5 at 2.7 um
+=================================== ============== ==============
+Sign-off IR drop, worst rail        1.012% (VSS)   0.50%
+Sign-off setup, SS func             +31.3 ps       +17.8 ps
+Sign-off hold, worst corner         +9.3 ps        +9.1 ps
+Flow setup / hold, extracted        +31.4 / +9.6   +17.9 / +10.2
+Placed cells, routed                73,210         73,262
+=================================== ============== ==============
+
+Setup fell by 13.5 ps with the narrower M5 routing, and stays positive at
+every corner and mode.
+
+2 Top Repair on the Routed Database
+===================================
+
+The top's first whole run missed setup by 0.88 ps on an input port path and
+shift-mode hold by 1.5 ps on two chain inputs, where the flow's own repair
+had read +4.8 ps and +20.3 ps. Two causes were found:
+
+- The repair on the routed database prices only the nets that can decide
+  timing exactly, and read 5.7 ps more setup than sign-off's extraction.
+- Shift mode was repaired only at placement (stage 4_hold). The routed
+  database, read in shift mode, missed hold by 3.9 ps at 17 chain inputs.
+
+The top's repair now aims 10 ps over hold, and a new stage (5_eco_shift)
+repairs the chains' hold in shift mode on the routed wires. A first trial of
+that stage also buffered functional data pins, against this mode's input
+budgets, and lost 80 ps of functional setup on the stream inputs; the stage
+now leaves data pins and functional outputs out of the repair, which leaves
+518 hold buffers on chain paths only.
+
+Flat timing of both levels (``make checks-final``) then read -3.1 ps of
+setup on the pass-through outputs, where the top alone read +15.9 ps:
+
+::
+
+    FAIL  flat_setup_SS_func    setup WNS -3.1 ps, TNS -39.2 ps (SS func)
+          u_passthrough.pt_e_side[23]$_DFF_P_ to pt_e_side[23]
+
+Their budgets count from the mean arrival of all registers of clk, which in
+the flat netlist is taken over the clusters' registers as well, so the
+reference register shares less of the tree with the pass-through registers.
+The top's setup margin is now 20 ps (commit ``6c501eb``).
+
+============================== ============ ============ ============
+Figure (top)                   24079e2      29b46c6      6c501eb
+============================== ============ ============ ============
+Setup margin of the repair     3 ps         10 ps        20 ps
+Setup WNS, extracted, SS       +4.8 ps      +15.9 ps     +23.6 ps
+Hold WNS, func, SS and FF      +20.3 ps     +20.3 ps     +20.3 ps
+Hold WNS, shift, SS and FF     not read     +10.9 ps     +10.3 ps
+Flat setup, SS func            +8.0 ps      -3.1 ps      +12.5 ps
+Flat hold, FF func             +13.1 ps     +12.7 ps     +9.0 ps
+Flat hold, FF shift            +5.3 ps      +10.2 ps     +10.2 ps
+Placed cells                   56,993       50,799       50,736
+============================== ============ ============ ============
+
+The top has fewer cells than in the first pass because the cluster channels
+moved (section 3) and the placement, the tree and the repairs came out
+differently.
+
+3 Cluster Channels
+==================
+
+Placing the clusters on the routing tracks had moved one cluster by 10 nm,
+which left the second channel 12.01 um wide against 12 um. Each cluster now
+starts at most 12 um east of the one before it, measured after the snap
+(commit ``5321526``). All three channels are 11.96 um, and the die stays
+761.51 x 380.75 um.
+
+4 Own IR Check on the Workload
+==============================
+
+The project's IR check took the same activity, 0.1, on every input, which
+gave 177 mW a cluster against 70 mW in sign-off's power check. It now reads
+a dump of 500 cycles of steady traffic on both routed netlists, taken after
+the queues fill (commit ``1151458``), and annotates every signal net. The
+figures below are from ``make checks-final`` in CI on the build of
+``6c501eb``.
+
+============================== ============ ============ ============
+Rail                           Cluster      Top          Sum
+============================== ============ ============ ============
+Power                          55.8 mW      327.0 mW     n/a
+VDD drop                       0.43%        1.58%        2.01%
+VSS drop                       0.57%        1.24%        1.81%
+Limit                          1.0%         2.0%         3.0%
+============================== ============ ============ ============
+
+The check's power is lower than sign-off's 70 mW in a cluster. The dump
+comes from the zero-delay netlist run, and the two runs use other windows
+of the workload; the difference was not traced further.
