@@ -1,14 +1,14 @@
 name,figure,value
 cdu_cluster,bench_hot_visits_per_cycle,12.065
-cdu_cluster,cell_area_um2,13602.1
+cdu_cluster,cell_area_um2,13602.4
 cdu_cluster,core_area_um2,27042.7
 cdu_cluster,die_area_um2,27759.3
 cdu_cluster,excepted_endpoints,0
 cdu_cluster,exceptions,2
-cdu_cluster,hold_slack_ns,0.009266
+cdu_cluster,hold_slack_ns,0.00911
 cdu_cluster,period_ns,0.909
-cdu_cluster,power_mw,70.4428
-cdu_cluster,setup_slack_ns,0.031269
+cdu_cluster,power_mw,70.4368
+cdu_cluster,setup_slack_ns,0.01778
 cdu_cluster,synth_cells,63186
 cdu_cluster,timed_endpoints,87930
-cdu_cluster,wire_length_um,369702
+cdu_cluster,wire_length_um,369221
