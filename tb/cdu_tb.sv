@@ -1133,6 +1133,15 @@ module cdu_tb;
     wait_cycles(30);
     u_axi.write_full(REG_PERF_CTRL, 32'd1, TOGETHER, 0, 0, aborted, snap_cycle);
     check_register(REG_PERF_CYCLES, snap_cycle - clear_only_cycle, "PERF_CYCLES after clear, then snapshot");
+
+    // snapshot and clear in one write: the snapshot takes the live value
+    // before the clear, and the next snapshot counts from the clear
+    wait_cycles(20);
+    u_axi.write_full(REG_PERF_CTRL, 32'd3, TOGETHER, 0, 0, aborted, clear_cycle);
+    check_register(REG_PERF_CYCLES, clear_cycle - clear_only_cycle, "PERF_CYCLES after snapshot and clear");
+    wait_cycles(10);
+    u_axi.write_full(REG_PERF_CTRL, 32'd1, TOGETHER, 0, 0, aborted, snap_cycle);
+    check_register(REG_PERF_CYCLES, snap_cycle - clear_cycle, "PERF_CYCLES after snapshot and clear, then snapshot");
   endtask
 
   // RC counter cleared while spheres are accepted: events before one cycle are
@@ -1406,8 +1415,9 @@ module cdu_tb;
 
   // Core resets while every lane fetches spheres as fast as the queues allow,
   // then every lane must take spheres again: a window with full queues loses
-  // almost no slot to waits
-  localparam int FLOOD_RESETS = 12;
+  // almost no slot to waits. The reset offsets step by one cycle, so that some
+  // resets fall between a lane's queue grant and its read data.
+  localparam int FLOOD_RESETS = 24;
 
   task automatic check_lanes_after_resets();
     bit          aborted;
@@ -1424,7 +1434,7 @@ module cdu_tb;
     for (int event_index = 0; event_index < FLOOD_RESETS; event_index++) begin
       core_reset({64'd0, EMPTY_ROOT_BEAT}, 1'b1);
       wait_reset_settled();
-      wait_cycles(4 + 3 * (event_index % 8));
+      wait_cycles(4 + event_index);
     end
     u_sphere_driver.set_hold(1'b1);
     u_sphere_driver.drop_pending();
