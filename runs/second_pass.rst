@@ -118,3 +118,36 @@ Limit                          1.0%         2.0%         3.0%
 The check's power is lower than sign-off's 70 mW in a cluster. The dump
 comes from the zero-delay netlist run, and the two runs use other windows
 of the workload; the difference was not traced further.
+
+5 Surviving Mutants
+===================
+
+The whole runs of both levels met the mutant bars (top 26 of 30 and 19 of
+20 in control logic at the first pass, cluster 28 of 30 and 18 of 20), and
+nine mutants of their draws survived. Each was studied against the RTL and
+the specification. Survivors 0 and 21 were applied by hand to a copy of the
+RTL, failed the bench once it was extended, and the true RTL passes it
+(commit ``d92c647``). The sign-off's own mutants check has not been run on
+the extended bench yet.
+
+========= ============================================ ======================================================
+Survivor  Mutant                                       Outcome
+========= ============================================ ======================================================
+top 0     lane prefetch state without its reset        killed: core resets now step through 24 offsets
+top 1     SEC-DED position limit 39 for 38             equivalent at the ports: needs three flipped bits
+top 11    queue's write_last reset to 1                equivalent: the first access after reset is a write
+top 21    divider phase stuck at 1                     killed: snapshot and clear in one write
+top 107   hot crossbar mask with a load write          equivalent: the load rules keep spheres out
+cl. 5     cluster load_valid without its reset         equivalent under the load rules after a core reset
+cl. 16    sphere-queue request bit 4 forced            equivalent: the lowest set bit is unchanged
+cl. 98    miss-port mask updated with no grant         open: changes arbitration timing only
+cl. 101   result arbiter takes data when not free      equivalent at the ports: data not captured
+========= ============================================ ======================================================
+
+Survivor 98 changes only which lane the miss port grants next. On the
+miss_bank run it took 7,286 cycles against 7,270 and 17,986 wait slots
+against 23,385, and the specification bounds neither, so no port check can
+separate it. It stays open; an arbitration assertion bound into the miss
+port, or a cycle-level reference of the performance counters, would kill it.
+The equivalence arguments for the five mutants not simulated rest on the
+RTL and the specification, not on a proof.
