@@ -30,6 +30,7 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 18   top routed, shift stage  29b46c6   +15.92       0          +10.94       0       0     n/a       second_pass.rst
 19   top routed, 20 ps margin 6c501eb   +23.61       0          +10.32       0       0     n/a       second_pass.rst
 20   cluster sign-off, whole  6c501eb   +17.78       0          +9.11        0       0     13,602    signoff.csv
+21   top sign-off, whole      6c501eb   +17.47       0          +9.83        0       0     6,568     signoff.csv
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the

@@ -151,3 +151,41 @@ separate it. It stays open; an arbitration assertion bound into the miss
 port, or a cycle-level reference of the performance counters, would kill it.
 The equivalence arguments for the five mutants not simulated rest on the
 RTL and the specification, not on a proof.
+
+6 Whole Sign-off
+================
+
+``make signoff`` ran once from a clean clone of ``6c501eb`` with an empty
+HOME (``SIGNOFF_JOBS=8``, ``SIGNOFF_ARGS=--record``). It rebuilt both levels
+and ran the sign-off command on the cluster and then on the top:
+
+::
+
+    SIGNOFF PASS cdu_cluster: 26 passed; not applicable: lock, frozen, antenna,
+                 rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL cdu (not signed off): 26 passed; failed: power, ir; not
+                 applicable: lock, frozen, antenna, rebuilt, faults, record
+    ERROR power  error run: power.macro_mw: fakeram7_256x34 must be a macro of
+                 the layout, with a power above zero
+
+The lock check is not applicable in a clone outside the project's folder.
+The cluster's run took 62 minutes, the top's about 165, most of it in DRC over 601
+windows. The top's main figures, all passed:
+
+=================================== ==============================
+Figure (top)                        Sign-off
+=================================== ==============================
+Setup WNS, SS func                  +17.5 ps
+Hold WNS, FF func / FF shift        +12.1 ps / +9.8 ps
+Port skew, clock skew               21.8 ps, 40.8 ps
+Clock slew, worst pin               36.7 ps
+DRC violations, router violations   0, 0
+Mutants, control mutants            26 of 30, 19 of 20
+Coverage, lines and branches        100%, 99.1%
+Placed cells, utilization           50,736, 60.1%
+=================================== ==============================
+
+Power and IR drop did not run at the top. The top's locked limits give
+memory powers for the cluster's memories as well, which are no macros of the
+top's layout, and the command stops on that entry. Both stand in the pending
+list; the project's own IR check on the workload stands in for them.
