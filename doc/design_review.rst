@@ -23,7 +23,7 @@ recorded in runs/ and in the README, not here.
      - test: regs, reset_axi. run: timing of s_axi_* against s_axi_aclk at SS and FF.
    * - With both resets applied the divider was held, so the register block, which resets synchronously, saw no edge and its readies took random values.
      - high
-     - The divider never stops, and the first cycle of a core reset and the first cycle after it clear it. Ready and valid outputs are forced to 0 during their domain's reset.
+     - The divider never stops, and the first cycle of a core reset and the first cycle after it clear it. Ready and valid outputs are forced to 0 during their domain's reset, the AXI4-Lite ones by the synchronizer's hold output from the fall of the pin, also while clk_axi has no known phase.
      - test: reset_both, reset_axi. run: four-state simulation after reset.
    * - The pass-through registers reset with the core, so a core reset dropped beats and credits and the neighbours' credit pool shrank with every reset.
      - high

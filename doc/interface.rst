@@ -439,6 +439,11 @@ after that, so no transfer on ``sph_*`` or ``load_*`` takes place before the
 eighth rising edge of ``clk`` after ``rst_n`` rises. No later bound is given. A
 master offers its first sphere or beat at any time and waits for ready.
 
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
+``s_axi_rvalid`` are 0 from the fall of ``s_axi_aresetn``, without waiting for an
+edge of ``s_axi_aclk``, until after the release below. A transfer in progress at
+the fall gets no response, and no transfer is accepted while they are 0.
+
 After ``s_axi_aresetn`` rises, the reset passes two synchronizer flops and two
 retiming flops on clk_axi. The AXI4-Lite readies are therefore 0 until after the
 fifth rising edge of ``s_axi_aclk``, and no AXI4-Lite transfer takes place before

@@ -428,6 +428,19 @@ synchronous logic and the divider never see the reset change in the middle of a
 cycle. All other flops reset synchronously, so all flops but the four
 synchronizer flops can be a scan flop.
 
+The AXI4-Lite ready and valid outputs (``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``) are each the AND of
+their flop and the wrapper's hold output (``hold_n``), which is the AND of the
+last synchronizer flop and the last retiming flop. ``hold_n`` falls with the pin,
+without a clock edge, and rises with the synchronized reset, so these outputs are
+0 from the fall of ``s_axi_aresetn`` until the register block has left reset.
+This holds also while clk_axi has no known phase, in which case the register block
+takes its reset in the clk_axi edges that follow the divider's clear, before
+``hold_n`` rises. The register block's handshakes use the held outputs, so it
+accepts no transfer that the master does not see. The core domain's outputs keep
+their flops alone and fall within five cycles of the pin, as the interface
+specification, section 9, gives.
+
 The synchronized core reset passes a two-stage pipeline on its way to the
 clusters, whose ``rst_n`` port is synchronous. The top's logic takes the same
 pipelined reset, so the top and all four clusters enter and leave reset in the
@@ -439,8 +452,12 @@ The divider runs through every reset, so clk_axi never stops. The first cycle of
 a core reset and the first cycle after it each clear the divider, which gives
 clk_axi a known phase and stretches at most one clk_axi cycle by one clk cycle
 each time. After power-up the divider's phase is unknown until the first core
-reset ends, because nothing known marks the first cycle of that reset. At
-power-up, s_axi_aresetn must therefore be released no earlier than rst_n.
+reset ends, because nothing known marks the first cycle of that reset. In a
+four-state simulation from an unknown start, clk_axi is therefore unknown until
+the divider's clear after the release, and known from the fifth rising edge of
+clk after ``rst_n`` rises. The hold output above keeps the AXI4-Lite ready and
+valid outputs at 0 until then, so the two resets can be released in either
+order.
 
 10.2 Effect of Each Reset
 -------------------------

@@ -5,7 +5,8 @@
 module cdu_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
-  output logic reset_out_n
+  output logic reset_out_n,
+  output logic hold_n
 );
 
   logic [1:0] capture;
@@ -26,5 +27,8 @@ module cdu_reset_sync (
   end
 
   assign reset_out_n = align[1];
+
+  // Falls with the pin, without a clock edge, and rises with reset_out_n
+  assign hold_n = capture[1] & align[1];
 
 endmodule

@@ -68,16 +68,21 @@ module cdu (
   logic       clk_phase;
   logic       core_reset_sync_n;
   logic       axi_reset_n;
+  logic       axi_hold_n;
   logic [3:0] cluster_reset_stage;
   logic [3:0] cluster_reset_n;
   logic       top_reset_stage;
   logic       top_reset_n;
 
+  // The core outputs fall with their flops, so the hold output stays open
+  /* verilator lint_off PINCONNECTEMPTY */
   cdu_reset_sync u_core_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
-    .reset_out_n (core_reset_sync_n)
+    .reset_out_n (core_reset_sync_n),
+    .hold_n      ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   cdu_clock_divider u_clock_divider (
     .clk         (clk),
@@ -92,7 +97,8 @@ module cdu (
   cdu_reset_sync u_axi_reset_sync (
     .clk         (clk_axi),
     .reset_in_n  (s_axi_aresetn),
-    .reset_out_n (axi_reset_n)
+    .reset_out_n (axi_reset_n),
+    .hold_n      (axi_hold_n)
   );
 
   // Two stages into each cluster; the top's own copy keeps the same delay,
@@ -381,6 +387,7 @@ module cdu (
   cdu_regs u_regs (
     .clk_axi            (clk_axi),
     .rst_n              (axi_reset_n),
+    .hold_n             (axi_hold_n),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
     .s_axi_awaddr       (s_axi_awaddr),

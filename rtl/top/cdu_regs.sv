@@ -5,6 +5,7 @@
 module cdu_regs (
   input  logic             clk_axi,
   input  logic             rst_n,
+  input  logic             hold_n,
 
   // AXI4-Lite; byte offsets and fields outside the map are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -81,6 +82,14 @@ module cdu_regs (
   logic        address_held_next;
   logic        data_held_next;
   logic        bvalid_next;
+  logic        awready_held;
+  logic        wready_held;
+  logic        bvalid_held;
+
+  // Ready and valid outputs are held low from the fall of the reset pin on
+  assign s_axi_awready = awready_held & hold_n;
+  assign s_axi_wready  = wready_held & hold_n;
+  assign s_axi_bvalid  = bvalid_held & hold_n;
 
   assign write_now         = address_held & data_held;
   assign address_held_next = (address_held & ~write_now) | (s_axi_awvalid & s_axi_awready);
@@ -89,17 +98,17 @@ module cdu_regs (
 
   always_ff @(posedge clk_axi) begin
     if (!rst_n) begin
-      address_held  <= 1'b0;
-      data_held     <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+      awready_held <= 1'b0;
+      wready_held  <= 1'b0;
+      bvalid_held  <= 1'b0;
     end else begin
-      address_held  <= address_held_next;
-      data_held     <= data_held_next;
-      s_axi_awready <= ~address_held_next & ~bvalid_next;
-      s_axi_wready  <= ~data_held_next & ~bvalid_next;
-      s_axi_bvalid  <= bvalid_next;
+      address_held <= address_held_next;
+      data_held    <= data_held_next;
+      awready_held <= ~address_held_next & ~bvalid_next;
+      wready_held  <= ~data_held_next & ~bvalid_next;
+      bvalid_held  <= bvalid_next;
     end
     if (s_axi_awvalid && s_axi_awready) begin
       write_address <= s_axi_awaddr[11:2];
@@ -167,19 +176,24 @@ module cdu_regs (
   logic [9:0] read_address;
   logic       rvalid_next;
   logic       read_pending_next;
+  logic       arready_held;
+  logic       rvalid_held;
+
+  assign s_axi_arready = arready_held & hold_n;
+  assign s_axi_rvalid  = rvalid_held & hold_n;
 
   assign read_pending_next = s_axi_arvalid & s_axi_arready;
   assign rvalid_next       = read_pending | (s_axi_rvalid & ~s_axi_rready);
 
   always_ff @(posedge clk_axi) begin
     if (!rst_n) begin
-      read_pending  <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
+      read_pending <= 1'b0;
+      arready_held <= 1'b0;
+      rvalid_held  <= 1'b0;
     end else begin
-      read_pending  <= read_pending_next;
-      s_axi_arready <= ~read_pending_next & ~rvalid_next;
-      s_axi_rvalid  <= rvalid_next;
+      read_pending <= read_pending_next;
+      arready_held <= ~read_pending_next & ~rvalid_next;
+      rvalid_held  <= rvalid_next;
     end
     if (s_axi_arvalid && s_axi_arready) begin
       read_address <= s_axi_araddr[11:2];
