@@ -36,11 +36,11 @@ package cdu_tb_pkg;
   // Minimum reset length of the specification, in clk cycles
   localparam int RESET_CYCLES     = 8;
 
-  // Edges a reset may take to reach the ready and valid outputs: the
+  // Edges the core reset may take to reach the ready and valid outputs: the
   // synchronizer's two plain flops, the pipeline into the clusters and the
-  // synchronous reset of the output flop itself
+  // synchronous reset of the output flop itself. The AXI4-Lite ready and
+  // valid outputs take none: the hold output clears them with the pin.
   localparam int CORE_RESET_REACH = 6;
-  localparam int AXI_RESET_REACH  = 3;
 
   // --------------------------------------------------------------------------
   // Result word

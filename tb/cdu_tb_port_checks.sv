@@ -71,10 +71,8 @@ module cdu_tb_port_checks (
 
   always @(posedge s_axi_aclk) begin
     if (s_axi_aresetn === 1'b0) begin
-      axi_low <= axi_low + 1;
-      if (axi_low >= AXI_RESET_REACH) begin
-        axi_known <= 1'b1;
-      end
+      axi_low   <= axi_low + 1;
+      axi_known <= 1'b1;
       if (axi_low == 0) begin
         axi_reached = 1'b0;
       end
@@ -99,11 +97,24 @@ module cdu_tb_port_checks (
     else report_error($sformatf("core reset held %0d cycles, sph_ready %b load_ready %b res_valid %b",
                                 core_low, sph_ready, load_ready, res_valid));
 
+  // The hold output clears the AXI4-Lite ready and valid outputs with the
+  // pin, so every edge of either clock that sees the pin low sees them 0,
+  // also while s_axi_aclk is unknown
   axi_quiet : assert property (@(posedge s_axi_aclk)
-      (s_axi_aresetn === 1'b0 && axi_low >= AXI_RESET_REACH) |->
+      (s_axi_aresetn === 1'b0) |->
         (s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0 &&
          s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0))
-    else report_error($sformatf("AXI reset held %0d s_axi_aclk cycles, a ready or valid output is not 0", axi_low));
+    else report_error($sformatf("AXI reset at an s_axi_aclk edge, awready %b wready %b bvalid %b arready %b rvalid %b",
+                                $sampled(s_axi_awready), $sampled(s_axi_wready), $sampled(s_axi_bvalid),
+                                $sampled(s_axi_arready), $sampled(s_axi_rvalid)));
+
+  axi_quiet_clk : assert property (@(posedge clk)
+      (s_axi_aresetn === 1'b0) |->
+        (s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0 &&
+         s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0))
+    else report_error($sformatf("AXI reset at a clk edge, awready %b wready %b bvalid %b arready %b rvalid %b",
+                                $sampled(s_axi_awready), $sampled(s_axi_wready), $sampled(s_axi_bvalid),
+                                $sampled(s_axi_arready), $sampled(s_axi_rvalid)));
 
   // --------------------------------------------------------------------------
   // No unknown control output after reset

@@ -6,6 +6,11 @@
 # tests/four_state/four_state.sh cluster WORK CLUSTER_NETLIST
 # tests/four_state/four_state.sh top WORK CLUSTER_NETLIST TOP_NETLIST
 # The report goes to WORK/report.txt.
+#
+# The top's testbench ends every failure line with the pending key that covers
+# it and prints one count a check. A run of the top that crashes or gives no
+# verdict is a failure no key covers. Every failure of the cluster's run falls
+# under four_state_cluster.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -15,6 +20,8 @@ work=$2
 cluster_netlist=$3
 top_netlist=${4:-}
 simulator=${NETLIST_SIM:-tools/netlist_sim.sh}
+pending=${PENDING:-signoff/pending}
+level_key=four_state_$level
 
 mkdir -p "$work"
 report=$work/report.txt
@@ -40,7 +47,68 @@ else
     scenarios=("+reset_cycles=8")
 fi
 
+# ------------------------------------------------------------------------------
+# Log summary
+# ------------------------------------------------------------------------------
+
+# One line a port and key: its value in the last reset cycle, and the cycles
+# in which it was unknown after the release
+port_lines() {
+    awk -v default_key="$level_key" '
+        /^cycle [0-9]+: / {
+            cycle = $2 + 0
+            port  = $3
+            value = $5
+            key   = default_key
+            tagged = ($NF ~ /^\(.*\)$/)
+            if (tagged) { key = substr($NF, 2, length($NF) - 2) }
+            check = ""
+            for (i = 6; i <= NF - tagged; i++) { check = check (check == "" ? "" : " ") $i }
+            group = port SUBSEP key
+            seen[group] = 1
+            shown[group] = tagged ? " (" key ")" : ""
+            if (check == "in the last reset cycle") {
+                last[group] = value
+                next
+            }
+            entry = group SUBSEP check
+            if (!(entry in count)) {
+                first[entry] = cycle
+                checks[group] = checks[group] SUBSEP check
+            }
+            final[entry] = cycle
+            count[entry]++
+        }
+        END {
+            for (group in seen) {
+                split(group, part, SUBSEP)
+                line = sprintf("%-16s", part[1])
+                if (group in last) { line = line sprintf("  %s in the last reset cycle", last[group]) }
+                listed = split(checks[group], names, SUBSEP)
+                for (i = 2; i <= listed; i++) {
+                    entry = group SUBSEP names[i]
+                    line = line sprintf("  unknown in %d cycles %s, cycles %d to %d",
+                                        count[entry], names[i], first[entry], final[entry])
+                }
+                print line shown[group]
+            }
+        }' "$1" | sort
+}
+
+# Keys of the checks that counted failures, from lines "failures N ... (KEY)"
+failed_keys() {
+    awk '/^failures [0-9]+ / && $2 + 0 > 0 && $NF ~ /^\(.*\)$/ {
+             print substr($NF, 2, length($NF) - 2)
+         }' "$1" | sort -u
+}
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
 failed=0
+broken=0
+declare -A key_runs=()
 : > "$report"
 echo "Four-state reset of $level from an unknown start, func mode" >> "$report"
 for index in "${!scenarios[@]}"; do
@@ -49,6 +117,24 @@ for index in "${!scenarios[@]}"; do
     # shellcheck disable=SC2086
     "$simulator" "$work/files.f" "four_state_${level}_tb" "$work/sim" ${scenarios[$index]} \
         > "$log" 2>&1 || status=$?
+
+    keys=()
+    verdict=pass
+    if (( status == 0 )) && grep -q '^FOUR STATE PASS' "$log"; then
+        verdict=pass
+    elif [[ $level != top ]]; then
+        verdict=fail
+        keys=("$level_key")
+    elif grep -q 'FOUR STATE FAIL' "$log" && ! grep -q '^FOUR STATE PASS' "$log"; then
+        mapfile -t keys < <(failed_keys "$log")
+        verdict=fail
+        if (( ${#keys[@]} == 0 )); then
+            verdict=broken
+        fi
+    else
+        verdict=broken
+    fi
+
     {
         echo
         echo "run ${scenarios[$index]}"
@@ -56,50 +142,61 @@ for index in "${!scenarios[@]}"; do
             grep -E '^ports checked' "$log" || true
         fi
         grep -E '^reset .* cycles' "$log" || true
-
-        # One line a port: its value in the last reset cycle, and the cycles
-        # after the release in which it was unknown
-        awk '
-            /^cycle .* in the last reset cycle/ { last[$3] = $5; seen[$3] = 1 }
-            /^cycle .* after the release/ {
-                cycle = $2 + 0
-                if (!(($3) in first)) { first[$3] = cycle }
-                final[$3] = cycle
-                count[$3]++
-                seen[$3] = 1
-            }
-            END {
-                for (port in seen) {
-                    line = sprintf("%-16s", port)
-                    if (port in last) { line = line sprintf("  %s in the last reset cycle", last[port]) }
-                    if (port in count) {
-                        line = line sprintf("  unknown in %d cycles after the release, cycles %d to %d", count[port], first[port], final[port])
-                    }
-                    print line
-                }
-            }' "$log" | sort
+        port_lines "$log"
+        grep -E '^failures [0-9]+ ' "$log" || true
+        case $verdict in
+            pass)   echo "pass" ;;
+            fail)   echo "FAIL ${keys[*]} (simulator exit $status, log $log)" ;;
+            broken) echo "FAIL no verdict of the testbench, a crash or a cut run (simulator exit $status, log $log)" ;;
+        esac
     } >> "$report"
-    if (( status != 0 )) || ! grep -q '^FOUR STATE PASS' "$log"; then
-        echo "FAIL (simulator exit $status, log $log)" >> "$report"
+
+    if [[ $verdict != pass ]]; then
         failed=$((failed + 1))
-    else
-        echo "pass" >> "$report"
     fi
+    if [[ $verdict == broken ]]; then
+        broken=$((broken + 1))
+    fi
+    for key in "${keys[@]}"; do
+        key_runs[$key]=$(( ${key_runs[$key]:-0} + 1 ))
+    done
 done
 
 echo >> "$report"
 echo "runtime $(( $(date +%s) - start )) s" >> "$report"
-# A failure listed in the pending list stands as a listed miss
-if (( failed > 0 )); then
-    key=four_state_$level
-    if grep -q "^$key[[:space:]]" "${PENDING:-signoff/pending}"; then
-        echo "FOUR STATE OPEN: $failed of ${#scenarios[@]} runs, listed as $key in the pending list" >> "$report"
-        cat "$report"
-        exit 0
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+# A failure whose key is a row of the pending list stands as a listed miss
+listed=()
+unlisted=()
+for key in $(printf '%s\n' "${!key_runs[@]}" | sort); do
+    echo "key $key: failed in ${key_runs[$key]} of ${#scenarios[@]} runs" >> "$report"
+    if grep -qs "^$key[[:space:]]" "$pending"; then
+        listed+=("$key")
+    else
+        unlisted+=("$key")
     fi
-    echo "FOUR STATE FAIL: $failed of ${#scenarios[@]} runs" >> "$report"
+done
+
+if (( broken > 0 )) || (( ${#unlisted[@]} > 0 )); then
+    message="FOUR STATE FAIL: $failed of ${#scenarios[@]} runs"
+    if (( broken > 0 )); then
+        message="$message, $broken without a verdict"
+    fi
+    if (( ${#unlisted[@]} > 0 )); then
+        message="$message, not in the pending list: ${unlisted[*]}"
+    fi
+    echo "$message" >> "$report"
     cat "$report"
     exit 1
+fi
+if (( failed > 0 )); then
+    echo "FOUR STATE OPEN: $failed of ${#scenarios[@]} runs, listed as ${listed[*]} in the pending list" >> "$report"
+    cat "$report"
+    exit 0
 fi
 echo "FOUR STATE PASS" >> "$report"
 cat "$report"

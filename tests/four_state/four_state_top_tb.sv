@@ -8,11 +8,19 @@
 // reset every control output must be 0, and from that domain's release on it
 // must never be unknown. The pass-through has no reset and is held to the
 // earlier release.
+//
+// s_axi_aclk is judged twice: known from the release of rst_n on, which the
+// specification does not promise from an unknown start, and known from the
+// fifth rising edge of clk after rst_n rises, which it does. Every failure
+// line and count names the pending key that covers it.
 module four_state_top_tb;
 
-  localparam real PERIOD_NS = 0.909;
-  localparam int  CONTROLS  = 13;
-  localparam int  AFTER     = 64;
+  localparam real   PERIOD_NS   = 0.909;
+  localparam int    CONTROLS    = 13;
+  localparam int    AFTER       = 64;
+  localparam int    CLOCK_EDGES = 5;
+  localparam string KEY         = "four_state_top";
+  localparam string KEY_CLOCK   = "four_state_top_clock";
 
   logic         clk;
   logic         rst_n;
@@ -120,8 +128,11 @@ module four_state_top_tb;
     int core_cycles;
     int axi_cycles;
     int release_cycle [CONTROLS];
+    int clock_cycle;
     int last_cycle;
-    int failures;
+    int control_failures;
+    int clock_strict_failures;
+    int clock_failures;
 
     if (!$value$plusargs("core_cycles=%d", core_cycles)) begin
       core_cycles = 8;
@@ -136,9 +147,14 @@ module four_state_top_tb;
         default: release_cycle[bit_index] = (core_cycles < axi_cycles) ? core_cycles : axi_cycles;
       endcase
     end
-    last_cycle = ((core_cycles > axi_cycles) ? core_cycles : axi_cycles) + AFTER;
+
+    // rst_n rises on a falling edge of clk, so the fifth rising edge after it
+    // is the one sampled by cycle core_cycles + 4
+    clock_cycle = core_cycles + CLOCK_EDGES - 1;
+    last_cycle  = ((core_cycles > axi_cycles) ? core_cycles : axi_cycles) + AFTER;
     $display("ports checked: %s", $sformatf("%p", names));
-    $display("ports checked: s_axi_aclk, known from the release of rst_n on");
+    $display("ports checked: s_axi_aclk, known from the release of rst_n on (%s)", KEY_CLOCK);
+    $display("ports checked: s_axi_aclk, known from rising edge %0d of clk after rst_n rises (%s)", CLOCK_EDGES, KEY);
 
     rst_n         = 1'b0;
     s_axi_aresetn = 1'b0;
@@ -154,29 +170,39 @@ module four_state_top_tb;
     join_none
 
     // Cycle N is sampled a quarter period after rising edge N + 1
-    failures = 0;
+    control_failures      = 0;
+    clock_strict_failures = 0;
+    clock_failures        = 0;
     for (int cycle = 0; cycle < last_cycle; cycle++) begin
       @(posedge clk);
       #(PERIOD_NS / 4);
       for (int bit_index = 0; bit_index < CONTROLS; bit_index++) begin
         if (cycle == release_cycle[bit_index] - 1 && control[bit_index] !== 1'b0) begin
-          $display("cycle %0d: %s is %b in the last reset cycle", cycle, names[bit_index], control[bit_index]);
-          failures++;
+          $display("cycle %0d: %s is %b in the last reset cycle (%s)", cycle, names[bit_index], control[bit_index], KEY);
+          control_failures++;
         end
         if (cycle >= release_cycle[bit_index] && $isunknown(control[bit_index])) begin
-          $display("cycle %0d: %s is %b after the release", cycle, names[bit_index], control[bit_index]);
-          failures++;
+          $display("cycle %0d: %s is %b after the release (%s)", cycle, names[bit_index], control[bit_index], KEY);
+          control_failures++;
         end
       end
       if (cycle >= core_cycles && $isunknown(s_axi_aclk)) begin
-        $display("cycle %0d: s_axi_aclk is %b after the release", cycle, s_axi_aclk);
-        failures++;
+        $display("cycle %0d: s_axi_aclk is %b after the release (%s)", cycle, s_axi_aclk, KEY_CLOCK);
+        clock_strict_failures++;
+      end
+      if (cycle >= clock_cycle && $isunknown(s_axi_aclk)) begin
+        $display("cycle %0d: s_axi_aclk is %b from clk edge %0d after the release (%s)", cycle, s_axi_aclk, CLOCK_EDGES, KEY);
+        clock_failures++;
       end
     end
 
     $display("reset rst_n %0d and s_axi_aresetn %0d cycles, %0d cycles checked", core_cycles, axi_cycles, last_cycle);
-    if (failures > 0) begin
-      $error("FOUR STATE FAIL: %0d unknown or raised control outputs", failures);
+    $display("failures %0d control outputs (%s)", control_failures, KEY);
+    $display("failures %0d s_axi_aclk from the release of rst_n (%s)", clock_strict_failures, KEY_CLOCK);
+    $display("failures %0d s_axi_aclk from clk edge %0d after the release of rst_n (%s)", clock_failures, CLOCK_EDGES, KEY);
+    if (control_failures + clock_strict_failures + clock_failures > 0) begin
+      $error("FOUR STATE FAIL: %0d unknown or raised control outputs, %0d and %0d unknown s_axi_aclk samples",
+             control_failures, clock_strict_failures, clock_failures);
     end
     else begin
       $display("FOUR STATE PASS");
