@@ -146,13 +146,6 @@ set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Release is resampled by the synchronizers, so hold is not timed
 set_false_path -hold -from $reset_inputs
 
-# The hold output also takes the AXI4-Lite readies and valids low through the
-# clear of the last synchronizer flop. Their bound is one clk_axi cycle of which
-# the port budget leaves 1000 ps, so the outputs fall within a cycle of the pin.
-set axi_held_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
-set_max_delay [expr {2 * $core_period}] -ignore_clock_latency \
-    -from [get_ports s_axi_aresetn] -to $axi_held_outputs
-
 # ------------------------------------------------------------------------------
 # Scan chains in functional mode
 # ------------------------------------------------------------------------------

@@ -79,9 +79,3 @@ set_output_delay {*}$core_clock -min 0    $shift_outputs
 set_max_delay 4000 -ignore_clock_latency -from $reset_inputs
 # Release is resampled by the synchronizers, so hold is not timed
 set_false_path -hold -from $reset_inputs
-
-# The hold output also takes the AXI4-Lite readies and valids low through the
-# clear of the last synchronizer flop, bounded by one shift cycle
-set axi_held_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
-set_max_delay $shift_period -ignore_clock_latency \
-    -from [get_ports s_axi_aresetn] -to $axi_held_outputs
