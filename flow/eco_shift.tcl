@@ -8,7 +8,8 @@
 # at stake; the slow and the fast corner are loaded as in the other repairs.
 set ::env(CORNERS) {SS FF}
 source [file dirname [info script]]/common.tcl
-load_design 5_eco
+# The top's port register clocks were evened out after the functional repair
+load_design [expr {$level eq "top" ? "5_eco_skew" : "5_eco"}]
 set ::clock_tree_built 1
 read_constraints shift
 

@@ -68,8 +68,12 @@ $(foreach level,cluster top, \
     $(eval $(call layout_stage,$(level),5_global_route,global_route,4_hold)) \
     $(eval $(call layout_stage,$(level),5_route,detail_route,5_global_route)) \
     $(eval $(call layout_stage,$(level),5_eco,eco_route,5_route)) \
-    $(eval $(call layout_stage,$(level),5_eco_shift,eco_shift,5_eco,$(SDC_SHIFT_$(level)))) \
     $(eval $(call layout_stage,$(level),6_final,final,5_eco_shift)))
+
+# The top evens out its port register clocks before the shift-mode repair
+$(eval $(call layout_stage,top,5_eco_skew,eco_skew,5_eco,$(SDC_FUNC_top)))
+$(eval $(call layout_stage,cluster,5_eco_shift,eco_shift,5_eco,$(SDC_SHIFT_cluster)))
+$(eval $(call layout_stage,top,5_eco_shift,eco_shift,5_eco_skew,$(SDC_SHIFT_top)))
 
 # ------------------------------------------------------------------------------
 # GDS
