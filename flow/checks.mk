@@ -67,10 +67,10 @@ sta_run = \
     $(if $(PNR),,$(error PNR is not set: tools/tools.mk gives the router's command)) \
     mkdir -p $(STA_DIR)/logs && \
     { if $(call sta_environment,$(1)) $(4) $(PNR) flow/$(2).tcl > $(STA_DIR)/logs/$(3).log 2>&1; \
-      then status=0; else status=1; fi; \
+      then run_status=0; else run_status=1; fi; \
       grep -E '^(PASS|FAIL|open|figure) |^[a-z_]+: (PASS|FAIL|OPEN)' $(STA_DIR)/logs/$(3).log \
           || tail -n 20 $(STA_DIR)/logs/$(3).log; \
-      test $$status -eq 0; }
+      test $$run_status -eq 0; }
 
 # ------------------------------------------------------------------------------
 # Netlists and estimated parasitics from each level's database
