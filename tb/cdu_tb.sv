@@ -204,11 +204,14 @@ module cdu_tb;
     .res_ready     (res_ready),
     .res_data      (res_data),
     .pt_e_valid    (pt_e_valid),
+    .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
+    .s_axi_wvalid  (s_axi_wvalid),
     .s_axi_wready  (s_axi_wready),
     .s_axi_bvalid  (s_axi_bvalid),
     .s_axi_bready  (s_axi_bready),
     .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
     .s_axi_arready (s_axi_arready),
     .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (s_axi_rready),
@@ -1093,6 +1096,20 @@ module cdu_tb;
         report_error($sformatf("CTRL read with a late rready gives %h", value));
       end
     end
+
+    // next address offered while the response is held back
+    begin
+      logic [31:0] first_value;
+      logic [31:0] second_value;
+      u_axi.read_pair(REG_ID, REG_CTRL, 8, first_value, second_value);
+      if (first_value !== ID_VALUE || second_value !== 32'd1) begin
+        report_error($sformatf("ID and CTRL read back to back give %h and %h", first_value, second_value));
+      end
+    end
+    u_axi.write_pair(REG_CTRL, 32'd0, REG_ERR_INJECT, 32'h0000_0305, 8);
+    check_register(REG_CTRL, 32'd0, "CTRL after two writes back to back");
+    check_register(REG_ERR_INJECT, 32'h0000_0305 & ERR_INJECT_MASK, "ERR_INJECT after two writes back to back");
+    u_axi.write(REG_ERR_INJECT, 32'd0);
     u_axi.write(REG_CTRL, 32'd0);
   endtask
 

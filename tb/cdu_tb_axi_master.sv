@@ -55,6 +55,7 @@ module cdu_tb_axi_master (
   int          write_order_queue   [$];
   int          write_gap_queue     [$];
   int          write_delay_queue   [$];
+  bit          write_early_queue   [$];
   int          writes_issued       = 0;
   int          writes_done         = 0;
   bit          write_aborted       [SLOTS];
@@ -62,6 +63,7 @@ module cdu_tb_axi_master (
 
   logic [11:0] read_address_queue  [$];
   int          read_delay_queue    [$];
+  bit          read_early_queue    [$];
   int          reads_issued        = 0;
   int          reads_done          = 0;
   bit          read_aborted        [SLOTS];
@@ -86,10 +88,20 @@ module cdu_tb_axi_master (
   int          write_timer    = 0;
   int          write_accepted = 0;
 
+  // AW and W of the next write offered while the current B is held back
+  bit          early_address_offered = 1'b0;
+  bit          early_data_offered    = 1'b0;
+  bit          early_address_taken   = 1'b0;
+  bit          early_data_taken      = 1'b0;
+
   always @(posedge s_axi_aclk) begin
     bit address_want;
     bit data_want;
     bit response_want;
+    bit early_address_want;
+    bit early_data_want;
+    bit address_taken;
+    bit data_taken;
     int slot;
 
     slot = writes_done % SLOTS;
@@ -101,10 +113,25 @@ module cdu_tb_axi_master (
         writes_done++;
         write_active = 1'b0;
       end
+      early_address_offered = 1'b0;
+      early_data_offered    = 1'b0;
+      early_address_taken   = 1'b0;
+      early_data_taken      = 1'b0;
       s_axi_awvalid <= 1'b0;
       s_axi_wvalid  <= 1'b0;
       s_axi_bready  <= 1'b0;
     end else begin
+      address_taken = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
+      data_taken    = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+      if (address_taken && early_address_offered) begin
+        early_address_taken = 1'b1;
+        address_taken       = 1'b0;
+      end
+      if (data_taken && early_data_offered) begin
+        early_data_taken = 1'b1;
+        data_taken       = 1'b0;
+      end
+
       if (write_active) begin
         write_timer++;
         write_since++;
@@ -126,12 +153,12 @@ module cdu_tb_axi_master (
           writes_done++;
           write_active = 1'b0;
         end
-        if (write_active && s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
+        if (write_active && address_taken) begin
           address_done   = 1'b1;
           write_since    = 0;
           write_accepted = cycle;
         end
-        if (write_active && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+        if (write_active && data_taken) begin
           data_done      = 1'b1;
           write_since    = 0;
           write_accepted = cycle;
@@ -146,11 +173,15 @@ module cdu_tb_axi_master (
         write_order   = write_order_queue.pop_front();
         write_gap     = write_gap_queue.pop_front();
         write_delay   = write_delay_queue.pop_front();
+        void'(write_early_queue.pop_front());
         write_active  = 1'b1;
-        address_done  = 1'b0;
-        data_done     = 1'b0;
+        address_done  = early_address_taken;
+        data_done     = early_data_taken;
         write_since   = 0;
         write_timer   = 0;
+
+        early_address_taken = 1'b0;
+        early_data_taken    = 1'b0;
       end
 
       address_want  = write_active && !address_done &&
@@ -159,10 +190,21 @@ module cdu_tb_axi_master (
                       (write_order != ADDRESS_FIRST || (address_done && write_since >= write_gap));
       response_want = write_active && address_done && data_done && write_since >= write_delay;
 
-      s_axi_awvalid <= address_want;
-      s_axi_wvalid  <= data_want;
+      early_address_want = write_active && address_done && data_done && !early_address_taken &&
+                           write_early_queue.size() > 0 && write_early_queue[0];
+      early_data_want    = write_active && address_done && data_done && !early_data_taken &&
+                           write_early_queue.size() > 0 && write_early_queue[0];
+      early_address_offered = early_address_want;
+      early_data_offered    = early_data_want;
+
+      s_axi_awvalid <= address_want || early_address_want;
+      s_axi_wvalid  <= data_want || early_data_want;
       s_axi_bready  <= response_want;
-      if (write_active) begin
+      if (early_address_want || early_data_want) begin
+        s_axi_awaddr <= write_address_queue[0];
+        s_axi_wdata  <= write_data_queue[0];
+        s_axi_wstrb  <= 4'hF;
+      end else if (write_active) begin
         s_axi_awaddr <= write_address;
         s_axi_wdata  <= write_data;
         s_axi_wstrb  <= 4'hF;
@@ -181,7 +223,13 @@ module cdu_tb_axi_master (
   int          read_since   = 0;
   int          read_timer   = 0;
 
+  // AR of the next read offered while the current R is held back
+  bit          early_request_offered = 1'b0;
+  bit          early_request_taken   = 1'b0;
+
   always @(posedge s_axi_aclk) begin
+    bit early_request_want;
+    bit request_taken;
     int slot;
 
     slot = reads_done % SLOTS;
@@ -192,9 +240,17 @@ module cdu_tb_axi_master (
         reads_done++;
         read_active = 1'b0;
       end
+      early_request_offered = 1'b0;
+      early_request_taken   = 1'b0;
       s_axi_arvalid <= 1'b0;
       s_axi_rready  <= 1'b0;
     end else begin
+      request_taken = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+      if (request_taken && early_request_offered) begin
+        early_request_taken = 1'b1;
+        request_taken       = 1'b0;
+      end
+
       if (read_active) begin
         read_timer++;
         read_since++;
@@ -216,7 +272,7 @@ module cdu_tb_axi_master (
           reads_done++;
           read_active = 1'b0;
         end
-        if (read_active && s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+        if (read_active && request_taken) begin
           request_done = 1'b1;
           read_since   = 0;
         end
@@ -227,15 +283,24 @@ module cdu_tb_axi_master (
       if (!read_active && read_address_queue.size() > 0) begin
         read_address = read_address_queue.pop_front();
         read_delay   = read_delay_queue.pop_front();
+        void'(read_early_queue.pop_front());
         read_active  = 1'b1;
-        request_done = 1'b0;
+        request_done = early_request_taken;
         read_since   = 0;
         read_timer   = 0;
+
+        early_request_taken = 1'b0;
       end
 
-      s_axi_arvalid <= read_active && !request_done;
+      early_request_want = read_active && request_done && !early_request_taken &&
+                           read_early_queue.size() > 0 && read_early_queue[0];
+      early_request_offered = early_request_want;
+
+      s_axi_arvalid <= (read_active && !request_done) || early_request_want;
       s_axi_rready  <= read_active && request_done && read_since >= read_delay;
-      if (read_active) begin
+      if (early_request_want) begin
+        s_axi_araddr <= read_address_queue[0];
+      end else if (read_active) begin
         s_axi_araddr <= read_address;
       end
     end
@@ -262,6 +327,7 @@ module cdu_tb_axi_master (
     write_order_queue.push_back(order);
     write_gap_queue.push_back(gap);
     write_delay_queue.push_back(delay);
+    write_early_queue.push_back(1'b0);
     wait (writes_done > ticket);
     aborted  = write_aborted[ticket % SLOTS];
     accepted = write_cycle[ticket % SLOTS];
@@ -286,6 +352,7 @@ module cdu_tb_axi_master (
     reads_issued++;
     read_address_queue.push_back(address);
     read_delay_queue.push_back(delay);
+    read_early_queue.push_back(1'b0);
     wait (reads_done > ticket);
     aborted = read_aborted[ticket % SLOTS];
     value   = read_value[ticket % SLOTS];
@@ -297,6 +364,58 @@ module cdu_tb_axi_master (
     if (aborted) begin
       report_error($sformatf("AXI read of %h did not complete", address));
     end
+  endtask
+
+  // The second write's AW and W are offered while the first's B is held
+  // back for delay cycles; neither may be accepted before that B
+  task automatic write_pair(input logic [11:0] first_address,
+                            input logic [31:0] first_value,
+                            input logic [11:0] second_address,
+                            input logic [31:0] second_value,
+                            input int          delay);
+    int ticket;
+    ticket = writes_issued;
+    writes_issued += 2;
+    write_address_queue.push_back(first_address);
+    write_data_queue.push_back(first_value);
+    write_order_queue.push_back(TOGETHER);
+    write_gap_queue.push_back(0);
+    write_delay_queue.push_back(delay);
+    write_early_queue.push_back(1'b0);
+    write_address_queue.push_back(second_address);
+    write_data_queue.push_back(second_value);
+    write_order_queue.push_back(TOGETHER);
+    write_gap_queue.push_back(0);
+    write_delay_queue.push_back(0);
+    write_early_queue.push_back(1'b1);
+    wait (writes_done > ticket + 1);
+    if (write_aborted[ticket % SLOTS] || write_aborted[(ticket + 1) % SLOTS]) begin
+      report_error($sformatf("AXI writes to %h and %h did not complete", first_address, second_address));
+    end
+  endtask
+
+  // The second read's AR is offered while the first's R is held back for
+  // delay cycles; it may not be accepted before that R
+  task automatic read_pair(input  logic [11:0] first_address,
+                           input  logic [11:0] second_address,
+                           input  int          delay,
+                           output logic [31:0] first_value,
+                           output logic [31:0] second_value);
+    int ticket;
+    ticket = reads_issued;
+    reads_issued += 2;
+    read_address_queue.push_back(first_address);
+    read_delay_queue.push_back(delay);
+    read_early_queue.push_back(1'b0);
+    read_address_queue.push_back(second_address);
+    read_delay_queue.push_back(0);
+    read_early_queue.push_back(1'b1);
+    wait (reads_done > ticket + 1);
+    if (read_aborted[ticket % SLOTS] || read_aborted[(ticket + 1) % SLOTS]) begin
+      report_error($sformatf("AXI reads of %h and %h did not complete", first_address, second_address));
+    end
+    first_value  = read_value[ticket % SLOTS];
+    second_value = read_value[(ticket + 1) % SLOTS];
   endtask
 
   task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input string name);

@@ -17,11 +17,14 @@ module cdu_tb_port_checks (
   input logic         res_ready,
   input logic [31:0]  res_data,
   input logic         pt_e_valid,
+  input logic         s_axi_awvalid,
   input logic         s_axi_awready,
+  input logic         s_axi_wvalid,
   input logic         s_axi_wready,
   input logic         s_axi_bvalid,
   input logic         s_axi_bready,
   input logic [1:0]   s_axi_bresp,
+  input logic         s_axi_arvalid,
   input logic         s_axi_arready,
   input logic         s_axi_rvalid,
   input logic         s_axi_rready,
@@ -161,6 +164,50 @@ module cdu_tb_port_checks (
   read_data_hold : assert property (@(posedge s_axi_aclk) disable iff (s_axi_aresetn !== 1'b1 || !axi_known)
       (s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1) |=> (s_axi_rvalid === 1'b1 && $stable({s_axi_rdata, s_axi_rresp})))
     else report_error("s_axi_rvalid fell or s_axi_rdata changed before the transfer");
+
+  // --------------------------------------------------------------------------
+  // One transfer of each channel per write or read
+  // --------------------------------------------------------------------------
+
+  bit write_address_open = 1'b0;
+  bit write_data_open    = 1'b0;
+  bit read_open          = 1'b0;
+
+  always @(posedge s_axi_aclk) begin
+    bit address_taken;
+    bit data_taken;
+    bit request_taken;
+
+    address_taken = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
+    data_taken    = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+    request_taken = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+    if (s_axi_aresetn !== 1'b1) begin
+      write_address_open = 1'b0;
+      write_data_open    = 1'b0;
+      read_open          = 1'b0;
+    end else begin
+      if (address_taken && write_address_open) begin
+        report_error("write address accepted before the previous write's B transfer");
+      end
+      if (data_taken && write_data_open) begin
+        report_error("write data accepted before the previous write's B transfer");
+      end
+      if (request_taken && read_open) begin
+        report_error("read address accepted before the previous read's R transfer");
+      end
+
+      if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
+        write_address_open = 1'b0;
+        write_data_open    = 1'b0;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+        read_open = 1'b0;
+      end
+      write_address_open |= address_taken;
+      write_data_open    |= data_taken;
+      read_open          |= request_taken;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Every response OKAY
