@@ -127,14 +127,15 @@ The whole runs of both levels met the mutant bars (top 26 of 30 and 19 of
 nine mutants of their draws survived. Each was studied against the RTL and
 the specification. Survivors 0 and 21 were applied by hand to a copy of the
 RTL, failed the bench once it was extended, and the true RTL passes it
-(commit ``d92c647``). The sign-off's own mutants check has not been run on
-the extended bench yet.
+(commit ``d92c647``). The sign-off's mutants check on the extended bench then
+killed survivor 21 but not survivor 0, as the text below the table says.
 
 ========= ============================================ ======================================================
 Survivor  Mutant                                       Outcome
 ========= ============================================ ======================================================
-top 0     lane prefetch state without its reset        killed: core resets now step through 24 offsets
+top 0     lane prefetch state without its reset        equivalent at the ports: the flag clears itself (below)
 top 1     SEC-DED position limit 39 for 38             equivalent at the ports: needs three flipped bits
+top 8     read address ready ignores a pending R       killed: a second read offered while R is held back
 top 11    queue's write_last reset to 1                equivalent: the first access after reset is a write
 top 21    divider phase stuck at 1                     killed: snapshot and clear in one write
 top 107   hot crossbar mask with a load write          equivalent: the load rules keep spheres out
@@ -143,6 +144,25 @@ cl. 16    sphere-queue request bit 4 forced            equivalent: the lowest se
 cl. 98    miss-port mask updated with no grant         open: changes arbitration timing only
 cl. 101   result arbiter takes data when not free      equivalent at the ports: data not captured
 ========= ============================================ ======================================================
+
+The first whole runs drew from the RTL before the hold output. On the RTL
+with it, the sign-off's mutants check of the top (CI on ``5143d9a``) left
+survivors 0, 1, 8, 11 and 107 (26 of 30, 19 of 20). Survivor 0 had been
+killed only as a hand-made copy that froze the flag in every lane. The
+sign-off's mutant drops the reset term of ``prefetch_ready`` in one lane, and
+then the flag takes the idle context on the second reset edge, one edge later
+than the true RTL, since every context is idle from the first edge. Only the
+address, level and hit count of an idle context differ, and they leave the
+lane only with a request, so the ports cannot see it. A copy with the change
+in every lane gave port traces equal at every clk edge to the true RTL's in
+the reset_core, reset_both and workload runs. Survivor 8 is new: the read
+address ready ignored a response held back by ``s_axi_rready``. The bench's
+master now offers the next read while R is held back, and the next write
+while B is, and a port check holds the interface specification's rule that a
+new address or data is accepted only after the previous response. Both were
+seen to fail on hand-made copies. With this bench the sign-off's mutants
+check (``--only lock,design,bench,coverage,mutants``) passed with 27 of 30
+and 19 of 20, survivors 0, 1, 11 and 107.
 
 Survivor 98 changes only which lane the miss port grants next. On the
 miss_bank run it took 7,286 cycles against 7,270 and 17,986 wait slots
@@ -189,3 +209,72 @@ Power and IR drop did not run at the top. The top's locked limits give
 memory powers for the cluster's memories as well, which are no macros of the
 top's layout, and the command stops on that entry. Both stand in the pending
 list; the project's own IR check on the workload stands in for them.
+
+7 Hold Output and Port Register Skew
+====================================
+
+The four-state reset check of the top failed in all three release orders at
+the first whole sign-off. From an unknown start the divider's phase is
+unknown until the first core reset ends, so the register block's flops, which
+reset on clk_axi edges, stayed unknown, and with them the AXI4-Lite ready and
+valid outputs for 4 to 12 cycles after the pins' release. The RTL was changed
+after the freeze for this reason (commit ``9ae1a63``): the reset synchronizer
+has a hold output, the AND of its last synchronizer flop and its last
+retiming flop, which falls with the pin and rises with the synchronized
+reset, and each AXI4-Lite ready and valid output is its flop ANDed with it.
+The testbench now requires these outputs to be 0 at every edge that sees
+``s_axi_aresetn`` low; it failed every run on the RTL before the change.
+
+The four-state check on the routed netlists (``make checks-final``) then
+reads as below.
+
+=================================== ========================== ==========================
+Item (top, three release orders)    Before                     After
+=================================== ========================== ==========================
+Control outputs                     unknown 4 to 12 cycles     known, 0 in the last reset
+                                    after the release          cycle (pass)
+s_axi_aclk from the fifth clk edge  not judged                 known (pass)
+after rst_n rises
+s_axi_aclk from the pin's release   unknown 4 cycles           unknown 4 cycles (listed
+(strict)                                                       as four_state_top_clock)
+=================================== ========================== ==========================
+
+The strict clock check cannot hold from an unknown start, because nothing
+known marks the first cycle of the first core reset while the divider keeps
+running. The specification gives the later point.
+
+The early sign-off check of the new top (CI on ``5143d9a``) found that the
+two set_max_delay bounds added from ``s_axi_aresetn`` to the five outputs
+match no path, since the timer does not trace through a clear pin to the
+flop's output. They were removed (``a4ebf59``).
+
+The new top netlist gave a different routed layout, whose port registers
+stood within 32.0 ps of their mean clock arrival at SS in flat timing,
+against 30 ps. Two result-merge registers on short leaves of the tree came in
+32.6 and 31.3 ps early. A scripted stage on the routed database
+(``flow/eco_skew.tcl``, top only, between the functional and the shift-mode
+repair) puts a clock buffer ahead of each port register more than 22 ps
+early, lets only the new buffers move, routes incrementally and repeats the
+routed timing repair (``3bc1e56``).
+
+============================== ================== ==================
+Figure (top, SS func)          Before             After
+============================== ================== ==================
+Port registers on clk          696.6 to 748.3 ps  707.4 to 750.8 ps
+Deviation from the mean        32.0 ps            22.1 ps
+Delayed registers              0                  6
+Routed setup / hold (flow)     +18.2 / +18.4 ps   +18.5 / +20.2 ps
+============================== ================== ==================
+
+The flat check had passed the first layout's miss: the helper that runs one
+check session shared its status variable with the loops calling it, so only
+the last corner counted. That was fixed (``3c07ffc``) and seen to fail on a
+pending list that names a met key.
+
+After the stage, the flow's report at 6_final read +4.55 ps of setup on the
+pass-through inputs, against +17.6 ps in flat timing. The port budgets take
+as reference the register clock pin nearest the mean arrival, chosen when
+the constraints are read, and the final stage reads them before extraction.
+Without wires one of the delayed registers came nearest, and with wires its
+arrival stood 19 ps after the mean. Flat timing and sign-off read the
+parasitics first, and their reference stood 0.1 ps from the earlier one.
