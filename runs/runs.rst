@@ -31,9 +31,17 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 19   top routed, 20 ps margin 6c501eb   +23.61       0          +10.32       0       0     n/a       second_pass.rst
 20   cluster sign-off, whole  6c501eb   +17.78       0          +9.11        0       0     13,602    signoff.csv
 21   top sign-off, whole      6c501eb   +17.47       0          +9.83        0       0     6,568     signoff.csv
+22   top routed, hold output  5143d9a   +18.22       0          +10.09       0       0     n/a       second_pass.rst
+23   top routed, skew stage   fb05ea1   +17.6 (3)    0          +10.1 (3)    0       0     n/a       second_pass.rst
+24   cluster sign-off, whole  5143d9a   +17.78       0          +9.11        0       0     13,602    signoff.csv
+25   top sign-off, whole      fb05ea1   +15.99       0          +9.26        0       0     6,953     signoff.csv
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
 centre of the middle strip. Area is standard-cell area without macros.
 (2) After repair on a wire estimate of M4's resistance, the re-pipelined miss
 path; run 5's estimate read -234 ps on the same terms.
+(3) Flat timing of both levels' netlists and parasitics (``make
+checks-final``), SS setup and FF shift hold; the flow's own report at
+6_final read +4.55 ps, because its constraints are read before extraction
+and the input budgets then take a delayed register as their reference pin.

@@ -278,3 +278,41 @@ the constraints are read, and the final stage reads them before extraction.
 Without wires one of the delayed registers came nearest, and with wires its
 arrival stood 19 ps after the mean. Flat timing and sign-off read the
 parasitics first, and their reference stood 0.1 ps from the earlier one.
+
+8 Whole Sign-off of the Changed Design
+======================================
+
+Both levels were rebuilt in one clean clone with an empty HOME, and the
+sign-off command ran whole on each, one at a time (``-j 10`` on the cluster
+at ``5143d9a``, ``-j 12`` on the top at ``fb05ea1``, both with
+``--record``). The cluster's inputs are the same at both commits, and its
+DEF and GDS came out byte for byte as in the run of section 6. The
+project's own checks ran in the same clone and all passed, their listed
+misses open.
+
+::
+
+    SIGNOFF PASS cdu_cluster: 26 passed; not applicable: lock, frozen, antenna,
+                 rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN cdu (not signed off): 26 passed; open: power, ir; not
+                 applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The cluster's run took 48 minutes and the top's 142. The top's main figures
+are listed below.
+
+=================================== ==============================
+Figure (top)                        Sign-off
+=================================== ==============================
+Setup WNS, SS func                  +16.0 ps
+Hold WNS, FF func / FF shift        +19.0 ps / +9.3 ps
+Port skew, clock skew               24.9 ps, 46.8 ps
+Clock slew, worst pin               33.7 ps
+DRC violations, router violations   0, 0
+Mutants, control mutants            26 of 30, 19 of 20
+Coverage, lines and branches        100%, 99.1%
+Placed cells, utilization           55,873, 60.2%
+=================================== ==============================
+
+``make signoff``, which runs the same steps in one command, was not run
+again as a whole, because the skew stage was added while its first run was
+under way.
