@@ -15,8 +15,6 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeram7_2048x39 = 5.0
-macro_mw.fakeram7_256x34  = 2.0
-macro_mw.fakeram7_128x64  = 2.5
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -97,3 +95,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_hot_visits_per_cycle"
 min    = 9.6
+
+[[goal]]
+figure = "die_area_um2"
+max    = 289950
