@@ -11,6 +11,9 @@ PNR_EXE := laypnr
 # One layout script in a fresh session, which exits with the script's status
 PNR = $(PNR_EXE) -no_init -no_splash -exit
 
+# Options of the router's own that the layout scripts take
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Versions, which count among the settings of each stage
 SYNTH_VERSION = $(shell $(GATESYN) --version)
 EQUIV_VERSION = $(shell $(EQCHECK) --version 2>&1)
