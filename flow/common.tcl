@@ -89,6 +89,12 @@ proc set_layer_values {} {
     # M8 and M9 have no resistance in the technology LEF
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    # Wires of the top over 40 um lay 47% on M6, 19% on M4, 12% on M5 and
+    # 10% on M7 in its routed layout, about 18 ohm/um, where the platform's
+    # estimate takes 32 and so buffered them twice as densely as needed
+    if {$::level eq "top"} {
+        set_wire_rc -signal -layer M5
+    }
     set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
     # Repair takes neither the platform's small cells nor clock gates
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
@@ -97,6 +103,58 @@ proc set_layer_values {} {
     if {$::level eq "top"} {
         set_dont_use {*_ASAP7_75t_SL}
     }
+}
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# Options that the router's own hook adds to each hold repair
+set hold_repair_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+}
+
+# Scan data pins and the rest of the register and partition inputs. The
+# chains are repaired with a margin of their own, since a chain path is a
+# short wire between neighbours and is timed alike in both modes.
+proc scan_data_pins {} {
+    set pins {}
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "SI"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc functional_data_pins {} {
+    set pins {}
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] ne "SI"} {
+            lappend pins $pin
+        }
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == cdu_cluster"] -filter "direction == input"] {
+        if {![string match scan_* [get_property $pin lib_pin_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc functional_outputs {} {
+    set ports {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_name $port]]} {
+            lappend ports $port
+        }
+    }
+    return $ports
 }
 
 proc load_design {stage} {

@@ -47,7 +47,12 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold  -hold_margin 12
+
+# Chain paths are left to the shift-mode repair of hold_shift.tcl
+set scan_pins [scan_data_pins]
+set_false_path -hold -to $scan_pins
+repair_hold 12
+unset_path_exceptions -hold -to $scan_pins
 detailed_placement
 check_placement -verbose
 

@@ -34,6 +34,7 @@ repair_routed_timing \
     -rounds       4 \
     -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
+    -hold_args    $::hold_repair_options \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args   [list -droute_time_limit 1800]
 

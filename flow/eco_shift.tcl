@@ -46,6 +46,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 repair_routed_timing \
     -rounds      2 \
     -hold_margin $hold_margin \
+    -hold_args   $::hold_repair_options \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args   [list -droute_time_limit 1800]
 

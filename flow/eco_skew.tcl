@@ -135,6 +135,7 @@ if {[llength $early] > 0} {
         -rounds       2 \
         -setup_margin 20 \
         -hold_margin  10 \
+        -hold_args    $::hold_repair_options \
         -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
         -route_args   [list -droute_time_limit 1800]
 }

@@ -31,7 +31,13 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 write_spef $build/6_final.spef
 
+# Port budgets count from a reference pin that the constraints choose by the
+# clock arrivals they find when read. Read before extraction, they chose it
+# on estimates and the report read 13 ps less setup than the sign-off.
+read_constraints func
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators

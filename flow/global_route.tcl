@@ -22,9 +22,29 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_design
+# At the top, the global routes of the placed design miss no limit of slew,
+# load or fanout on data nets (six clock pins read over 60 ps on estimated
+# clock wires), but the repair still put 7,743 buffers on 7,129 nets for
+# aims of its own on long wires and wires over the clusters. They cost 335 ps
+# of setup, which timing repair won back by resizing 13,757 cells. The limits
+# are held at placement and reported again on the final extraction.
+if {$level ne "top"} {
+    repair_design
+}
 repair_timing -setup -setup_margin 5
-repair_timing -hold  -hold_margin 10
+set scan_pins [scan_data_pins]
+set_false_path -hold -to $scan_pins
+repair_hold 10
+unset_path_exceptions -hold -to $scan_pins
+
+# Chains alone, as in hold_shift.tcl. Their checks are timed in both modes.
+set data_pins [functional_data_pins]
+set outputs   [functional_outputs]
+set_false_path -hold -to $data_pins
+set_false_path -hold -to $outputs
+repair_hold 5
+unset_path_exceptions -hold -to $data_pins
+unset_path_exceptions -hold -to $outputs
 
 # Repair moved and added cells: legalize, then update the routes they touched
 global_route -start_incremental

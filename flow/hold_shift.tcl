@@ -8,13 +8,30 @@ source [file dirname [info script]]/common.tcl
 load_design 4_cts
 set_wire_rc -clock -layer M5
 
-# In functional mode scan_en is held low and the chain paths are not timed
 set ::clock_tree_built 1
 read_constraints shift
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin 12
+
+# This mode's budgets at the ports and memories first, with the functional
+# margin, then the chains alone with the margin that the routed repair
+# keeps. A chain path is a short wire between neighbours, whose estimate
+# differs little from extraction, so a wider margin here only buffers
+# chains that meet hold at sign-off.
+set scan_pins [scan_data_pins]
+set_false_path -hold -to $scan_pins
+repair_hold 12
+unset_path_exceptions -hold -to $scan_pins
+
+set data_pins [functional_data_pins]
+set outputs   [functional_outputs]
+set_false_path -hold -to $data_pins
+set_false_path -hold -to $outputs
+repair_hold 5
+unset_path_exceptions -hold -to $data_pins
+unset_path_exceptions -hold -to $outputs
 detailed_placement
+
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -25,7 +25,7 @@ CLUSTER_VIEWS     := build/cluster/abstract/cdu_cluster.lef \
                      build/cluster/abstract/cdu_cluster_FF.lib
 
 layout_environment = \
-    FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(LAYOUT_THREADS) \
+    FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(LAYOUT_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
     NETLIST=$(NETLIST_$(1)) SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
     CLUSTER_LEF=build/cluster/abstract/cdu_cluster.lef \
     CLUSTER_LIB_SS=build/cluster/abstract/cdu_cluster_SS.lib \
@@ -47,7 +47,7 @@ layout_run = \
 # $(call layout_stage,LEVEL,STAGE,SCRIPT,PREVIOUS STAGE,OTHER INPUTS)
 define layout_stage
 build/$(1)/stamps/$(2).sha: FORCE $(if $(4),build/$(1)/stamps/$(4).sha) | $(5)
-	$$(call stamp,flow/common.tcl flow/$(3).tcl $(if $(4),build/$(1)/stamps/$(4).sha) $(5),$$(PNR))
+	$$(call stamp,flow/common.tcl $(PNR_HOOKS) flow/$(3).tcl $(if $(4),build/$(1)/stamps/$(4).sha) $(5),$$(PNR))
 
 build/$(1)/$(2).odb build/$(1)/$(2).def &: build/$(1)/stamps/$(2).sha $(if $(4),build/$(1)/$(4).odb)
 	$$(call layout_run,$(1),$(3),$(2))
@@ -155,7 +155,7 @@ doc-pictures: doc/layout_top.png doc/layout_cluster.png
 CLUSTER_VIEW_STAGE ?= 6_final
 
 build/cluster/stamps/abstract.sha: FORCE build/cluster/stamps/$(CLUSTER_VIEW_STAGE).sha
-	$(call stamp,flow/common.tcl flow/abstract.tcl build/cluster/stamps/$(CLUSTER_VIEW_STAGE).sha $(SDC_FUNC_cluster),$(PNR) $(CLUSTER_VIEW_STAGE))
+	$(call stamp,flow/common.tcl $(PNR_HOOKS) flow/abstract.tcl build/cluster/stamps/$(CLUSTER_VIEW_STAGE).sha $(SDC_FUNC_cluster),$(PNR) $(CLUSTER_VIEW_STAGE))
 
 build/cluster/abstract/cdu_cluster.lef build/cluster/abstract/cdu_cluster_SS.lib &: \
         build/cluster/stamps/abstract.sha build/cluster/$(CLUSTER_VIEW_STAGE).odb
