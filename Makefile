@@ -180,27 +180,53 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # Whole sign-off from the sources: both levels to GDS, the sign-off command on
-# the cluster and then on the top, one run at a time, and the project's own
-# checks. Every step runs even after a failure; the verdicts go to
+# the cluster and then on the top, which reads the cluster's report, and the
+# project's own checks beside the top's run. Every step runs even after a
+# failure; the verdicts, wall times and peak memory go to
 # build/signoff-verdicts.txt and the target fails if any step failed.
-SIGNOFF_ARGS ?=
-SIGNOFF_OWN  := check-layout check-slack checks-final equiv-cluster equiv-top
+SIGNOFF_ARGS         ?=
+SIGNOFF_JOBS_cluster ?= 14
+SIGNOFF_JOBS_top     ?= 11
+SIGNOFF_OWN          := check-layout check-slack checks-final equiv-cluster equiv-top
+
+define signoff_run_rules
+.PHONY: signoff-$(1)
+signoff-$(1):
+	flow/memory_peak.sh $(BUILD)/signoff-$(DESIGN_$(1)).memory \
+	    signoff run $(CONFIG_$(1)) -j $(SIGNOFF_JOBS_$(1)) --record $(SIGNOFF_ARGS) \
+	    > $(BUILD)/signoff-$(DESIGN_$(1)).log 2>&1; \
+	status=$$$$?; \
+	verdict=$$$$(grep '^SIGNOFF' $(BUILD)/signoff-$(DESIGN_$(1)).log | tail -n 1); \
+	echo "$(DESIGN_$(1)): $$$${verdict:-no verdict}; $$$$(cat $(BUILD)/signoff-$(DESIGN_$(1)).memory)" \
+	    > $(BUILD)/signoff-$(DESIGN_$(1)).verdict; \
+	exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_run_rules,$(level))))
+
+.PHONY: signoff-own
+signoff-own:
+	status=0; rm -f $(BUILD)/signoff-own.verdict; \
+	for check in $(SIGNOFF_OWN); do \
+	    if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff-$$check.log 2>&1; then \
+	        echo "$$check: passed" >> $(BUILD)/signoff-own.verdict; \
+	    else \
+	        echo "$$check: failed" >> $(BUILD)/signoff-own.verdict; status=1; \
+	    fi; \
+	done; \
+	test $$status -eq 0
 
 .PHONY: signoff
 signoff: final-cluster abstract-cluster final-top
-	status=0; rm -f $(BUILD)/signoff-verdicts.txt; \
-	for config in $(CONFIG_cluster) $(CONFIG_top); do \
-	    name=$$(basename $$config .toml); \
-	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff-$$name.log 2>&1 || status=1; \
-	    echo "$$name: $$(grep '^SIGNOFF' $(BUILD)/signoff-$$name.log | tail -n 1)" >> $(BUILD)/signoff-verdicts.txt; \
-	done; \
-	for check in $(SIGNOFF_OWN); do \
-	    if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff-$$check.log 2>&1; then \
-	        echo "$$check: passed" >> $(BUILD)/signoff-verdicts.txt; \
-	    else \
-	        echo "$$check: failed" >> $(BUILD)/signoff-verdicts.txt; status=1; \
-	    fi; \
-	done; \
+	start=$$(date +%s); status=0; \
+	rm -f $(BUILD)/signoff-verdicts.txt $(BUILD)/signoff-*.verdict; \
+	$(MAKE) --no-print-directory signoff-cluster || status=1; \
+	$(MAKE) --no-print-directory signoff-own THREADS=4 LAYOUT_THREADS=4 & own=$$!; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/signoff-cdu_cluster.verdict $(BUILD)/signoff-cdu.verdict $(BUILD)/signoff-own.verdict \
+	    > $(BUILD)/signoff-verdicts.txt; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the layouts" >> $(BUILD)/signoff-verdicts.txt; \
 	cat $(BUILD)/signoff-verdicts.txt; \
 	test $$status -eq 0
 
@@ -229,42 +255,49 @@ checks-final:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Three lanes run side by side: each level's sign-off of the function, whose
-# mutants take longest, and the flow from synthesis to equivalence. Steps of
-# one lane run in order; a failed step doesn't stop the lane.
-CI_DIR            := $(BUILD)/ci
-CI_LANE_cluster   := function-cluster
-CI_LANE_top       := model-check lint function-top
-CI_LANE_flow      := synth-cluster synth-top \
-                     final-cluster abstract-cluster final-top \
-                     early-cluster early-top \
-                     check-layout check-slack checks-final \
-                     equiv-cluster equiv-top
-CI_STEPS          := $(CI_LANE_top) $(CI_LANE_cluster) $(CI_LANE_flow)
+# Every step runs, after the steps whose results it reads, as a make job of
+# its own. Threads are shared out so that the mutant runs, the longest steps,
+# start at once beside the flow. A failed step doesn't stop the others; each
+# step's verdict and wall time go to its .result file.
+CI_DIR          := $(BUILD)/ci
+CI_JOBS         := 6
+CI_STEPS        := model-check lint function-top function-cluster \
+                   synth-cluster synth-top final-cluster abstract-cluster final-top \
+                   early-cluster early-top equiv-cluster equiv-top \
+                   check-layout check-slack checks-final
+CI_THREADS      := LAYOUT_THREADS=5 THREADS=5
+CI_ARGS_function-top     := SIGNOFF_JOBS=6
+CI_ARGS_function-cluster := SIGNOFF_JOBS=4
 
-define ci_lane_rules
-.PHONY: ci-lane-$(1)
-ci-lane-$(1):
-	for step in $$(CI_LANE_$(1)); do \
-	    if $$(MAKE) --no-print-directory $$$$step > $(CI_DIR)/$$$$step.log 2>&1; then \
-	        echo passed > $(CI_DIR)/$$$$step.result; \
-	    else \
-	        echo failed > $(CI_DIR)/$$$$step.result; \
-	    fi; \
-	    echo "$$$$step $$$$(cat $(CI_DIR)/$$$$step.result)"; \
-	done
-endef
+$(CI_DIR)/final-cluster.result:    $(CI_DIR)/synth-cluster.result
+$(CI_DIR)/abstract-cluster.result: $(CI_DIR)/final-cluster.result
+$(CI_DIR)/final-top.result:        $(CI_DIR)/abstract-cluster.result $(CI_DIR)/synth-top.result
+$(CI_DIR)/early-cluster.result:    $(CI_DIR)/final-cluster.result
+$(CI_DIR)/equiv-cluster.result:    $(CI_DIR)/final-cluster.result
+$(CI_DIR)/early-top.result:        $(CI_DIR)/final-top.result
+$(CI_DIR)/equiv-top.result:        $(CI_DIR)/final-top.result
+$(CI_DIR)/check-layout.result:     $(CI_DIR)/final-top.result
+$(CI_DIR)/check-slack.result:      $(CI_DIR)/final-top.result
+$(CI_DIR)/checks-final.result:     $(CI_DIR)/final-top.result
 
-$(foreach lane,cluster top flow,$(eval $(call ci_lane_rules,$(lane))))
+$(CI_DIR)/%.result:
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* $(CI_THREADS) $(CI_ARGS_$*) > $(CI_DIR)/$*.log 2>&1; then \
+	    verdict=passed; \
+	else \
+	    verdict=failed; \
+	fi; \
+	echo "$$verdict $$(( $$(date +%s) - start )) s" > $@; \
+	echo "$* $$(cat $@)"
 
 .PHONY: ci
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory -j 3 ci-lane-cluster ci-lane-top ci-lane-flow
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix $(CI_DIR)/,$(addsuffix .result,$(CI_STEPS)))
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if [[ $$(cat $(CI_DIR)/$$step.result) == passed ]]; then \
+	    if [[ $$(cut -d' ' -f1 $(CI_DIR)/$$step.result) == passed ]]; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); \
