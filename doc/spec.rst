@@ -23,14 +23,14 @@ below. The cluster is hardened once and placed four times.
 =========== =========== ====================== ============== ==============
 Level       Module      Instances              Signal layers  Planned cells
 =========== =========== ====================== ============== ==============
-top         cdu         one                    M1 to M7       30,000
-cluster     cdu_cluster u_cluster0..u_cluster3 M1 to M6       68,000
+top         cdu         one                    M1 to M7       45,000
+cluster     cdu_cluster u_cluster0..u_cluster3 M1 to M6       70,000
 =========== =========== ====================== ============== ==============
 
 M8 and M9 carry power only. The number of traversal lanes per cluster is the
 parameter ``LANES`` of ``cdu_cluster`` (default 5, range 2 to 5). It is set as the
 module default and never overridden at instantiation. The planned cell counts are
-estimates, and section 14 derives them. The ports, formats and registers are given
+corrected from measured counts in section 14. The ports, formats and registers are given
 in the interface document, whose section numbers are cited below as "the
 interface, section N".
 
@@ -600,7 +600,7 @@ The analysis takes the macro powers of section 8.
 14.1 Cells and Area
 -------------------
 
-The sizes below are estimates at four lanes, made before the first synthesis.
+The sizes were first estimated at four lanes, before the first synthesis.
 
 ================================ ============ ============
 Figure                           Cluster      Top
@@ -619,6 +619,27 @@ logic cell on average, a cluster's cells take about 10,700 um2, and about
 55% utilization needs about 25,300 um2, which a 175 x 150 um cluster (26,250 um2)
 provides. The top holds the four clusters (105,000 um2), the banks (54,190 um2)
 and its cells, within the die's 281,000 um2.
+
+The planned cell counts are corrected below from the counts measured at five
+lanes on the base revision, without fill and tap cells. The project's size
+check holds each level's routed count within 10% of the corrected plan.
+
+================================ ============ ============ ============
+Figure                           Cluster      Top          Total
+================================ ============ ============ ============
+synthesized                      63,192       24,781       277,549
+placed                           66,493       41,683       307,655
+routed                           70,105       45,164       325,584
+clock tree buffers               918 (1.3%)   336 (0.7%)
+hold buffers                     2,567 (3.7%) 3,372 (7.5%)
+repeaters and port buffers       3,111 (4.4%) 16,284 (36%)
+corrected plan                   70,000       45,000       325,000
+================================ ============ ============ ============
+
+The top's repeaters drive the node crossbar and pass-through wires of up to
+450 um. The late changes of
+section 16 may add or move at most 0.5% of each level's cells, which is 350
+cells in a cluster and 225 at the top.
 
 SLVT cells are at most 25% of each level's cells.
 

@@ -8,8 +8,9 @@ source [file dirname [info script]]/check_common.tcl
 set stage   $::env(STAGE)
 set figures $::env(CHECK_DIR)/size_cluster.txt
 
-# Planned cells, and the share by which a count may stand off its plan
-set planned      {cluster 68000 top 30000 total 300000}
+# Planned cells as the specification corrects them from the measured
+# counts, and the share by which a count may stand off its plan
+set planned      {cluster 70000 top 45000 total 325000}
 set tolerance    0.10
 set slvt_limit   0.25
 

@@ -1,0 +1,101 @@
+=======================
+Cell Overhead Recovery
+=======================
+
+The first full pass placed 66,493 cells in the cluster and 44,248 at the
+top, and routed 73,268 and 55,893. The cells added after placement were
+broken down by cause from the stage databases and the repair logs, fixed
+where the paths gave a reason, and counted again. Figures before come from
+the layouts of ``fb05ea1``, figures after from the layouts of ``fed7259``
+(both with ``make final-cluster final-top``).
+
+1 Cluster
+=========
+
+The cluster added 5,730 hold buffers, 918 tree buffers and 284 repair
+buffers after placement. Of the hold buffers, 4,088 stood in 3,600 chains in
+front of scan inputs (SI), 1,081 in 345 chains in front of register D pins,
+and the rest before gates that lead to registers and memories. By stage,
+4,666 came from the repair after the clock tree, 27 from the shift-mode
+repair and 1,037 from the repair on global routes.
+
+A census of hold slack at the fast corner on the placed design with its
+clock tree and no hold repair (4_cts without ``repair_timing -hold``) shows
+the cause.
+
+============ ======= ======= ======= ======= ======== ======== ========
+Endpoints    < 0     0-3     3-6     6-9     9-12     12-15    Repaired
+============ ======= ======= ======= ======= ======== ======== ========
+scan inputs  248     287     511     843     1,228    2,473    3,117
+D pins       214     3       45      16      14       62       292
+memories     128     0       0       0       2        4        130
+============ ======= ======= ======= ======= ======== ======== ========
+
+Slack is in ps and includes the 8 ps of hold uncertainty. The functional
+repair's margin of 12 ps, meant for paths whose wires change between the
+estimate and extraction, also applied to the chain paths, which are short
+wires between neighbours. It buffered 3,117 scan inputs where 248 missed.
+The repair on global routes found 19 ends under its 10 ps margin and
+inserted 987 buffers, because with a positive margin the router also pads
+ends that meet it narrowly, up to 0.6% of the area a call, against
+crosstalk that the sign-off does not time.
+
+Fix. The chain pins are taken out of the functional repairs
+(``set_false_path -hold`` for the call) and repaired alone with the routed
+stages' margin of 5 ps. Every hold repair runs without padding, through the
+router's option in the tools' hook. A trial that also freed the HB delay
+cells for hold repair replaced single buffers with chains of HB1xp67
+(2,610 cells for 868 scan inputs) and was dropped.
+
+2 Top
+=====
+
+Timing-driven global placement inserted 18,317 repeaters into the
+synthesized 24,781 cells, 9,099 of them on 2,225 nets of the node crossbar's
+logic and 3,765 on the node banks' outputs. The repair on global routes
+then inserted 7,743 buffers on 7,129 nets with no limit missed (the
+estimate showed six clock pins over 60 ps and no data net over a limit of
+slew, load or fanout), for the router's own aims on long wires and wires
+over the clusters, and setup fell from -18.4 ps to -353.3 ps, which timing
+repair won back by resizing 13,757 cells. Hold repair added 3,675 buffers
+in all, 1,110 of them as padding on the global routes.
+
+The routed top carries its wires over 40 um on M6 (47%), M4 (19%), M5 (12%),
+M7 (10%) and M2 to M3 (12%), about 18 ohm/um, where the platform's estimate
+takes 32 ohm/um.
+
+Fix. The top's placement estimates signal wires at M5's resistance and
+capacitance, the global-route stage runs no design repair at the top, and
+hold repair keeps to the misses as in the cluster. The limits of slew,
+load and fanout are reported again on the final extraction.
+
+3 Result
+========
+
+The table gives the placed and routed cell counts of each level, without
+fill and tap cells.
+
+====================== ============ ============ ============ ============
+Cells                  Cluster      Cluster      Top          Top
+                       before       after        before       after
+====================== ============ ============ ============ ============
+placed (3_place)       66,493       66,493       44,248       41,683
+logic                  63,509       63,509       25,168       25,172
+repeaters and ports    3,111        3,111        26,704       16,284
+clock tree buffers     918          918          340          336
+hold buffers           5,730        2,567        3,675        3,372
+routed (6_final)       73,268       70,105       55,893       45,164
+====================== ============ ============ ============ ============
+
+Logic is the synthesized netlist with scan and tie cells. The repeater line
+counts the placement and repair buffers and the port buffers. In all, 4 x 70,105 + 45,164 =
+325,584 cells are routed, against 348,921 before. Flow timing after the
+change (the final report, constraints read after extraction): cluster
+setup +23.7 ps and hold +5.1 ps, top setup +41.5 ps and hold +11.3 ps.
+
+What is left. The cluster's remaining hold buffers are mostly on its input
+ports (sph_data, hld_data, mrsp_data), whose budgets take the top's
+register to launch with no delay at all (``set_input_delay -min 0``); the
+top's repeaters are on the crossbar and pass-through wires of up to 450 um.
+Neither was changed here: the first is a budget between the levels, the
+second needs larger repeaters on a planned spacing, which was not tried.
