@@ -216,6 +216,11 @@ signoff-own:
 	done; \
 	test $$status -eq 0
 
+# The drops that the sign-off reads at each level add up on each rail
+.PHONY: check-ir-signoff
+check-ir-signoff:
+	flow/check_ir_sum.py $(BUILD)/signoff/cdu_cluster/report.json $(BUILD)/signoff/cdu/report.json
+
 .PHONY: signoff
 signoff: final-cluster abstract-cluster final-top
 	start=$$(date +%s); status=0; \
@@ -223,9 +228,14 @@ signoff: final-cluster abstract-cluster final-top
 	$(MAKE) --no-print-directory signoff-cluster || status=1; \
 	$(MAKE) --no-print-directory signoff-own THREADS=4 LAYOUT_THREADS=4 & own=$$!; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	if $(MAKE) --no-print-directory check-ir-signoff > $(BUILD)/signoff-check-ir-signoff.log 2>&1; then \
+	    echo "check-ir-signoff: passed" > $(BUILD)/signoff-ir.verdict; \
+	else \
+	    echo "check-ir-signoff: failed" > $(BUILD)/signoff-ir.verdict; status=1; \
+	fi; \
 	wait $$own || status=1; \
 	cat $(BUILD)/signoff-cdu_cluster.verdict $(BUILD)/signoff-cdu.verdict $(BUILD)/signoff-own.verdict \
-	    > $(BUILD)/signoff-verdicts.txt; \
+	    $(BUILD)/signoff-ir.verdict > $(BUILD)/signoff-verdicts.txt; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the layouts" >> $(BUILD)/signoff-verdicts.txt; \
 	cat $(BUILD)/signoff-verdicts.txt; \
 	test $$status -eq 0
