@@ -65,6 +65,7 @@ include tools/tools.mk
 include $(wildcard flow/layout.mk)
 include tests/checks.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # The early check takes each level's placed DEF. Equivalence takes each
 # level's final routed netlist.

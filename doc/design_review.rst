@@ -69,3 +69,15 @@ recorded in runs/ and in the README, not here.
      - medium
      - LANES is chosen only among 4 and 5, the counts that can reach 9.6, nearest to 68,000 cells, and confirmed by the workload.
      - test: workload. run: trial synthesis at LANES 4 and 5.
+   * - With ECO A on and full queues, poses of 40 spheres take the tags 0, 1, 2, 3, 0 in turn. About 650 spheres are in flight and a sphere takes about 850 cycles to its result, so when the first hit of a pose sets kill bit 0, queued spheres of three later tag-0 poses are answered KILLED although they touched nothing. One deep sphere that hits after the next tag-0 pose start does the same with empty queues.
+     - high
+     - An interface rule, no hardware. With ``pose_exit_en`` set, a pose start of tag p is offered only after every result of the previous pose of tag p has been transferred, so at most four poses are in flight. The kill bit is set at the edge of the result's transfer on ``res_*``, not from the registered accept one cycle later, so a pose start offered after that transfer always clears it.
+     - test: a pose that touches nothing, offered under the rule right behind a pose of the same tag that hits, returns its true results. A port check of the testbench fails on a master that breaks the rule.
+   * - With ``CTRL[0]`` at 1 a hit of a tag-2 pose sets kill bit 2, and then the register block is reset alone or ``CTRL[0]`` is written 0. Only a tag-2 pose start or a core reset clears the bit, and a master with the pose exit off leaves pose start at 0, so every later tag-2 sphere returns KILLED with no hits.
+     - high
+     - The kill mask is held at 0 while ``pose_exit_en`` is 0, so a register block reset, which clears ``CTRL[0]``, clears the mask too.
+     - test: ``s_axi_aresetn`` alone, and ``CTRL[0]`` written 0, each while a kill bit is set in mid-traffic, followed by spheres of that tag whose results match the model.
+   * - The change table claimed provisions that the base lacks. The lanes' result FIFOs are 25 bits wide and drive bit 25 as a constant 0, the dispatcher has no result path, the merge has four inputs and the register block keeps no write path for STATUS. By a rough count both changes add about 110 cells to a cluster and 200 at the top, within 0.5% of each level but with little room for moved cells at the top.
+     - medium
+     - The specification's change table lists what each change adds per level (the lanes' KILLED bit through their result FIFOs, the dispatcher's result register and the merge's fifth input, the STATUS write path) with an estimate in cells against 0.5% of the frozen level's cells. New flops go on existing clock leaves of the same gating, near their logic, and into the existing chains.
+     - run: the change report of each revision (cells added, removed, resized and moved per level against 0.5%), and the scan shift simulation with the new chain lengths.

@@ -123,7 +123,7 @@ sts_waits        out 3     north clk   455 ps  lane slots lost waiting for a mis
 sts_empties      out 3     north clk   455 ps  lane slots with no sphere and an empty queue this cycle
 sts_parity       out 3     north clk   455 ps  hot-store parity errors this cycle
 sts_overflow     out 1     north clk   455 ps  a result with OVERFLOW left the cluster this cycle
-spare_in         in  4     south clk   455 ps  spare inputs for ECO A, unread in the base revision
+spare_in         in  4     south clk   455 ps  kill mask in ECO A (section 10.2), unread in the base revision
 ================ === ===== ===== ===== ======= =========================================================
 
 The miss request has no ready. The cluster keeps one credit for each of the 16
@@ -132,7 +132,8 @@ so it has at most one request outstanding per bank. The credit returns with the
 response. Every request gets exactly one response, carrying the request's tag, and
 responses to different banks can return in any order. At most one request leaves
 and one response arrives per cycle. The top ties the ``spare_in`` of all
-clusters to 0000 in the base revision.
+clusters to 0000 in the base revision and drives them from the dispatcher's kill
+mask in ECO A.
 
 4 Data Formats
 ==============
@@ -152,7 +153,7 @@ Bits      Field        Description
 79:64     id           sphere ID, returned in the result
 81:80     pose         pose tag, returned in the result
 85:82     limit        hit limit, 0 means no limit
-86        pose_start   first sphere of a pose, used by ECO A only
+86        pose_start   first sphere of a pose, read in ECO A only (section 10.2)
 127:87    reserved     carried through the queue and ignored
 ========= ============ ===================================================================
 
@@ -172,7 +173,7 @@ Bits      Field        Description
 22        LIMIT        the sphere stopped at its hit limit
 23        OVERFLOW     a push onto a full stack ended the sphere
 24        ERROR        an uncorrectable node ended the sphere
-25        KILLED       ended by a pose-level exit, always 0 in the base revision
+25        KILLED       ended by the pose-level exit of ECO A (section 10.2), 0 in the base revision
 27:26     cluster      cluster that traversed the sphere, set by the result merge
 31:28     reserved     0
 ========= ============ ===================================================================
@@ -294,7 +295,7 @@ Offset Register       Access Content
 ====== ============== ====== ===========================================================
 0x000  ID             RO     design identifier
 0x004  CTRL           RW     control
-0x008  STATUS         RO     status (W1C bits 7:4 in ECO B)
+0x008  STATUS         RO     status, with bits 7:4 W1C in ECO B
 0x00C  ERR_INJECT     RW     error injection on store writes
 0x010  CNT_CORR       RC     SEC-DED corrected reads
 0x014  CNT_UNCORR     RC     SEC-DED uncorrectable reads
@@ -320,10 +321,10 @@ and the reset that sets it. Bits not listed read 0.
 Register       Bits    Field          Access Reset value Reset by      Description
 ============== ======= ============== ====== =========== ============= ==============================================
 ID             31:0    id             RO     0x43445501  none          constant
-CTRL           0       pose_exit_en   RW     0           s_axi_aresetn enables the pose-level exit of ECO A, no effect in the base revision
+CTRL           0       pose_exit_en   RW     0           s_axi_aresetn enables the pose-level exit in ECO A, held without effect in the base revision
 STATUS         0       load_open      RO     0           rst_n         a load is open or its last beat is being written
 STATUS         1       in_flight      RO     0           rst_n         an accepted sphere has not yet delivered its result
-STATUS         7:4     overflow       RO     0           rst_n         0 in the base revision, W1C sticky per cluster in ECO B
+STATUS         7:4     overflow       W1C    0           rst_n         bit 4 + k: cluster k returned an OVERFLOW result, in ECO B only (section 10.3)
 ERR_INJECT     5:0     bit_a          RW     0           s_axi_aresetn codeword bit A
 ERR_INJECT     6       flip_a         RW     0           s_axi_aresetn flip bit A on every full-store write
 ERR_INJECT     13:8    bit_b          RW     0           s_axi_aresetn codeword bit B
@@ -404,6 +405,10 @@ counter                         clearing write and event in one clk cycle      t
 PERF_CTRL                       snapshot and clear in one write                the snapshot takes the live value, then the live counters clear
 live performance counter        snapshot or clear and event in one clk cycle   the snapshot excludes that cycle's events, the live counter keeps them
 STATUS overflow (ECO B)         W1C and a new overflow in one clk cycle        the set wins, the bit stays 1
+kill bit (ECO A)                set by a hit and cleared by a pose start       cannot occur under the rule of section 10.2, the set wins
+kill mask (ECO A)               CTRL[0] at 0 and a hit of any pose             the mask stays 0
+result merge (ECO A)            dispatcher's KILLED result and clusters'       they alternate, so either waits for at most one result of the
+                                results                                        other, order free
 register port                   AW and W                                       either order or together, B after both
 ERR_INJECT                      write and load beats                           beats accepted after the B transfer use the new value, earlier beats are free
 =============================== ============================================== ==============================================================
@@ -452,3 +457,91 @@ the sixth. A master offers its first access at any time and waits for ready.
 A core reset clears the divider in its first cycle. This gives clk_axi a known
 phase and can stretch one ``s_axi_aclk`` cycle by one ``clk`` cycle, but never
 shortens one.
+
+10 Revisions
+============
+
+The unit is delivered in three revisions with the same ports, the base
+revision, ECO A, and ECO A with ECO B. They differ only in the fields below.
+Everything else in this document holds for all three.
+
+======================= ===================== =========================== ===========================
+Field                   Base revision         ECO A                       ECO A with ECO B
+======================= ===================== =========================== ===========================
+``CTRL[0]``             RW, no effect         RW, pose-level exit enable  as ECO A
+result bit 25           0                     KILLED (section 10.2)       as ECO A
+``STATUS[7:4]``         reads 0, writes       reads 0, writes ignored     W1C sticky overflow per
+                        ignored                                           cluster (section 10.3)
+cluster ``spare_in``    tied to 0000          kill mask                   as ECO A
+======================= ===================== =========================== ===========================
+
+10.1 Reset Effects
+------------------
+
+In ECO A a core reset clears the kill mask, and a register block reset clears
+``CTRL[0]`` and with it the mask. In ECO B the bits of ``STATUS[7:4]`` are cleared
+by a core reset only, and a register block reset alone keeps them. Reads of
+``STATUS`` during a core reset return 0 in these bits.
+
+10.2 Pose-Level Exit (ECO A)
+----------------------------
+
+A pose is a run of spheres with one pose tag, from a sphere with ``pose_start``
+set up to the next sphere of that tag with ``pose_start`` set. The unit keeps a
+kill bit per pose tag. With ``pose_exit_en`` at 1, a result of tag p with a hit
+count above 0 sets kill bit p at the edge at which it is transferred on
+``res_*``. A sphere of tag p with ``pose_start`` set clears the bit at the edge of
+its acceptance and is traversed as usual. While ``pose_exit_en`` is 0 every kill
+bit is held at 0.
+
+While kill bit p is set, spheres of tag p that have not yet been dealt to a
+cluster are answered without traversal, and spheres of tag p in traversal end at
+their next node visit. Each of them gives a result flagged KILLED, with its ID
+and tag, a hit count of 0 and no other flag. The cluster field names the cluster
+that ended the sphere, and is 0 for a sphere that was never dealt. Every accepted
+sphere still produces exactly one result. Which spheres of a pose are KILLED
+depends on timing.
+
+The kill bits have one bit per tag, so poses of one tag must not overlap. The
+master must keep the rule below whenever ``pose_exit_en`` is 1.
+
+   A sphere of tag p with ``pose_start`` set is offered (``sph_valid`` at 1 with
+   it) only in cycles after the edge at which the last result of the previous
+   pose of tag p has been transferred on ``res_*``.
+
+At most four poses are then in flight. The rule covers the poses in flight when
+``pose_exit_en`` is written to 1, which a master meets most simply by writing it
+while ``STATUS.in_flight`` is 0. A master that breaks the rule can see KILLED
+results for a pose that had no hit, and the testbench checks the master against
+the rule at the sphere port.
+
+A testbench checks the results of ECO A against the rules below.
+
+* A result is KILLED only when a result of the same pose with a hit count above 0
+  was transferred at an earlier edge while ``pose_exit_en`` was 1.
+* A KILLED result has a hit count of 0 and none of LIMIT, OVERFLOW and ERROR.
+* Every result that is not KILLED equals the reference model's result.
+* A sphere accepted after the B transfer of a write of 0 to ``CTRL[0]``, or after
+  ``s_axi_aresetn`` has been low for its minimum length, is not KILLED.
+* While ``pose_exit_en`` stays 0, the results and their timing at the ports are
+  those of the base revision.
+
+10.3 Overflow Status (ECO B)
+----------------------------
+
+Bit 4 + k of ``STATUS`` is set when cluster k returns a result with OVERFLOW, and
+stays set until it is cleared. A write to ``STATUS`` whose strobe of byte 0 is set
+clears each of bits 7:4 whose data bit is 1, and leaves the others. A new
+overflow in the clk cycle of the clear wins. Bits 1:0 of ``STATUS`` are read only
+and ignore the write.
+
+The bits are held in clk flops, so their timing at the register port is bounded
+as follows.
+
+* Bit 4 + k reads 1 in every read whose address is accepted at or after the edge
+  at which a result with OVERFLOW and cluster field k is transferred on
+  ``res_*``, until a write clears it.
+* After a write of 1 to bit 4 + k, a read whose address is accepted after the
+  write's B transfer returns the bit as 0, unless a result with OVERFLOW and
+  cluster field k is transferred on ``res_*`` at or after the last ``clk`` edge
+  before that B transfer.

@@ -730,27 +730,129 @@ and new flops join existing clock leaves and scan chains. Each change is proved
 equivalent to its changed RTL and signed off again. Three revisions are
 delivered, the base, ECO A, and ECO A with ECO B.
 
-The base design carries what both changes need, as listed below, so that each
-change touches only logic and routing.
+The base design carries the provisions below at its ports and in its formats, so
+that neither change moves a pin or a macro. Everything else that the changes need
+is new logic, which section 16.3 counts.
 
 ===== =================================================== =================================================
 ECO   Provision in the base design                        Change
 ===== =================================================== =================================================
 A     ``spare_in[3:0]`` on each cluster, tied to 0 at     a kill mask of four bits (one per pose tag) at the
-      the top, the pose tag in each context and result,   dispatcher, driving ``spare_in`` of all clusters
-      ``CTRL[0]`` (pose_exit_en), result bit 25 (KILLED)
+      the top, the pose tag in each context and result,   dispatcher, driving ``spare_in`` of all clusters,
+      the pose start bit through the sphere queue,        a dispatcher result register, and result bit 25
+      ``CTRL[0]`` (pose_exit_en) held in the register     (KILLED) from the lanes
+      block, result bit 25 carried by the cluster's
+      result arbiter and the result merge
 B     the OVERFLOW flag in each result, ``sts_overflow``  four sticky write-1-to-clear bits in
-      per cluster, ``STATUS[7:4]`` reserved               ``STATUS[7:4]``, one per cluster, in clk flops
+      per cluster, registered at the top,                 ``STATUS[7:4]``, one per cluster, in clk flops
+      ``STATUS[7:4]`` reading 0
 ===== =================================================== =================================================
 
-In ECO A, a result of pose p with a hit count above 0 sets the kill bit of pose p
-while ``pose_exit_en`` is 1. While the bit is set, the dispatcher stops dealing
-spheres of that pose and answers each with a result flagged KILLED and a hit
-count of 0, and each lane ends a context of that pose at its next visit with a
-result flagged KILLED. The next accepted sphere of pose p with pose start (sphere
-bit 86) set clears the bit and is traversed as usual. Every accepted sphere still
-produces exactly one result in every revision. A core reset clears the mask.
+16.1 Pose-Level Exit (ECO A)
+----------------------------
 
-In ECO B, a result with OVERFLOW from cluster k sets ``STATUS[4 + k]``. The bit
-stays set until a write of 1 to it, and a new overflow in the same cycle as the
-clear wins. The bits are cleared by a core reset.
+A pose is a run of spheres with one pose tag, beginning with a sphere whose pose
+start bit (sphere bit 86) is set. Once any sphere of a pose reports a hit, the
+other spheres of that pose need not be traversed. The dispatcher holds a kill
+mask of four bits, one per pose tag, which follows the rules below. An earlier
+rule takes precedence over a later one in the same cycle.
+
+1. The mask is held at 0 while ``pose_exit_en`` (``CTRL[0]``) is 0 and while the
+   core is in reset. A register block reset clears ``CTRL[0]`` and therefore the
+   mask as well.
+2. Bit p is set at the edge at which a result of tag p with a hit count above 0 is
+   transferred on ``res_*``. The set is taken from the result merge's port
+   register and ``res_ready`` in the transfer cycle, not from the registered
+   accept, so that a pose start offered after the transfer always clears it.
+3. Bit p is cleared at the edge at which a sphere of tag p with pose start set is
+   accepted. That sphere is traversed as usual.
+
+Spheres leave the dispatcher's skid register in order. A sphere whose tag has its
+kill bit set when it leaves is not dealt to a cluster. Its ID and tag go into the
+dispatcher's result register instead, which the result merge takes as a fifth
+input, and its result is flagged KILLED. When the dispatcher's register and a
+cluster both hold a result, the merge alternates between the dispatcher and the
+round robin of the clusters, so either waits for at most one result of the other.
+
+The mask drives ``spare_in`` of all four clusters. Each cluster registers it on
+entry, and each lane looks up the bit of a context's tag in stage S of every
+visit, so the lanes act on the mask two cycles after the dispatcher. A visit that
+finds the bit set ends its sphere with a result flagged KILLED, whatever the
+visit's own outcome, and the result passes the lane's result FIFO and the
+cluster's result arbiter like any other. A context asleep for a miss keeps waiting
+for its word and ends at the visit that uses it, so the fill buffer never delivers
+a word into a later sphere. A slot whose bank request was not granted is not a
+visit and ends nothing.
+
+A KILLED result carries the sphere's ID and tag, a hit count of 0 and no other
+flag. Its cluster field names the cluster that ended it, and is 0 when the
+dispatcher answered it. Every accepted sphere still produces exactly one result,
+and the count of spheres in flight, the traffic arbiter and the counters treat a
+KILLED result like any other. A KILLED result has no hits, so it never sets a
+kill bit.
+
+Spheres of different poses with one tag must not be in flight together, because
+the mask has one bit per tag. The interface, section 10.2, therefore makes it a
+rule for the master that, with ``pose_exit_en`` set, a pose start of tag p is
+offered only after every result of the previous pose of tag p has been
+transferred. At most four poses are then in flight, and a set of bit p always
+comes from the pose that it kills. Under that rule a set and a clear of one bit
+cannot meet in one cycle, and the set would win.
+
+Which spheres of a pose end KILLED depends on timing. The interface, section
+10.2, gives the rules by which the results are checked.
+
+16.2 Overflow Status (ECO B)
+----------------------------
+
+Four sticky bits in ``STATUS[7:4]`` record which clusters have returned a result
+with OVERFLOW. They are clk flops in the counters block beside its event
+registers, and the register block only reads them, as it reads the counters. Bit
+4 + k is set by the registered ``sts_overflow`` of cluster k, the event that
+``CNT_OVERFLOW`` counts, two cycles after the result leaves the cluster and no
+later than its transfer on ``res_*``.
+
+A write to ``STATUS`` with the strobe of byte 0 set clears every bit 4 + k whose
+data bit is 1. The write reaches the clk logic by the same means as a counter
+clear. The register block raises a request flop for one clk_axi cycle, and the
+counters block acts in the first clk cycle of it, as given by the divider phase.
+The data bits stay in the register block's write data flops until the next write,
+which cannot be accepted before the B transfer. A set in the cycle of the clear
+wins. The bits are cleared by a core reset only, so a register block reset alone
+keeps them.
+
+16.3 Additions and Cell Budget
+------------------------------
+
+The table below lists what each change adds at each level, with the difference
+in synthesized cells and flops against the revision before it. The budget of each
+level is 0.5% of the frozen level's placed cells, and it covers cells that are
+added, removed, resized or moved. At the routed base (70,105 cells per cluster and
+45,164 at the top, section 14.1) that is 350 cells in a cluster and 225 at the
+top.
+
+====== ======= ============================================================= ===== =====
+Change Level   Added                                                         Cells Flops
+====== ======= ============================================================= ===== =====
+A      cluster ``spare_in`` entry register, and in each lane a stage-C kill  163   24
+               flop, the tag lookup, the KILLED gating of the result fields
+               and bit 25 through stage N and the two-entry result FIFO
+A      top     kill mask with its set and clear logic, the dispatcher's      62    24
+               result register and its path from the skid register, the
+               merge's fifth input with its alternation flop
+B      top     four sticky bits with set and clear, a STATUS write request   56    6
+               and write data bit 7 on clk_axi, bits 7:4 of the STATUS read
+====== ======= ============================================================= ===== =====
+
+The figures come from synthesis of each revision's patched RTL with the project's
+settings (``make eco-synth-eco_a-cluster`` and the like, against ``make
+synth-cluster``), which gave 63,192 cells in the base cluster and 24,781 at the
+base top. Synthesis also restructures logic next to a change, so they are
+estimates, and the change report of each ECO script gives the count on the
+routed database. Both changes together come to 163 cells in a cluster and 118 at
+the top, within the budget of each level. The result arbiter already carries bit
+25 in flops, which the base keeps, so the cluster adds no flop there. New flops
+are placed beside their logic on existing clock leaves of the same gating, the
+ungated core clock for all of them but the two flops of ECO B on clk_axi, and join
+the existing scan chains of their level, which the scan shift simulation then runs
+at their new lengths.
