@@ -160,6 +160,12 @@ lint:
 bench:
 	tests/run_bench.sh
 
+# Survivors of the sign-off's mutant draws that no port can see, proved equal
+# to the frozen RTL (runs/mutants.rst)
+.PHONY: mutant-proofs
+mutant-proofs:
+	PROOF_THREADS=$(THREADS) tools/mutant_proofs.sh $(BUILD)/mutant_proofs
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------

@@ -51,3 +51,8 @@ tb/cdu_tb.sv
 // miss latency probe, bound into every cluster, so it stays out of the
 // sign-off bench, which reads no port inside the unit
 tb/cdu_tb_miss_probe.sv
+
+// rotating priority of the miss port and loads kept apart from lane reads,
+// bound into the cluster's units for the same reason
+tb/cdu_tb_miss_order.sv
+tb/cdu_tb_load_apart.sv
