@@ -20,11 +20,13 @@ if {$level eq "top"} {
 # hold than the repair's own figures of the first full pass, and flat timing
 # of both levels read 19 ps less setup on the pass-through outputs, whose
 # budgets count there from the mean arrival of all registers, the clusters'
-# included. The top therefore aims 20 ps over setup and 10 ps over hold;
-# eco_shift.tcl repairs shift-mode hold after it.
+# included. The same earlier reference costs the top's input ports hold in
+# flat timing: with hold repaired to 10 ps and no padding, flat timing read
+# -6.9 ps at SS on the pass-through inputs. The top therefore aims 20 ps over
+# setup and over hold; eco_shift.tcl repairs shift-mode hold after it.
 if {$level eq "top"} {
     set setup_margin 20
-    set hold_margin  10
+    set hold_margin  20
 } else {
     set setup_margin 3
     set hold_margin  5

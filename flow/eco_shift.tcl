@@ -38,7 +38,7 @@ set_false_path -hold -to $functional_outputs
 puts "eco_shift: [llength $functional_pins] data pins and [llength $functional_outputs] outputs left out of the repair"
 
 if {$level eq "top"} {
-    set hold_margin 10
+    set hold_margin 20
 } else {
     set hold_margin 5
 }
