@@ -629,17 +629,17 @@ Figure                           Cluster      Top          Total
 ================================ ============ ============ ============
 synthesized                      63,192       24,781       277,549
 placed                           66,493       41,683       307,655
-routed                           70,105       45,164       325,584
+routed                           70,105       46,275       326,695
 clock tree buffers               918 (1.3%)   336 (0.7%)
-hold buffers                     2,567 (3.7%) 3,372 (7.5%)
-repeaters and port buffers       3,111 (4.4%) 16,284 (36%)
+hold buffers                     2,567 (3.7%) 4,483 (9.7%)
+repeaters and port buffers       3,111 (4.4%) 16,284 (35%)
 corrected plan                   70,000       45,000       325,000
 ================================ ============ ============ ============
 
 The top's repeaters drive the node crossbar and pass-through wires of up to
 450 um. The late changes of
 section 16 may add or move at most 0.5% of each level's cells, which is 350
-cells in a cluster and 225 at the top.
+cells in a cluster and 231 at the top.
 
 SLVT cells are at most 25% of each level's cells.
 
@@ -828,7 +828,7 @@ The table below lists what each change adds at each level, with the difference
 in synthesized cells and flops against the revision before it. The budget of each
 level is 0.5% of the frozen level's placed cells, and it covers cells that are
 added, removed, resized or moved. At the routed base (70,105 cells per cluster and
-45,164 at the top, section 14.1) that is 350 cells in a cluster and 225 at the
+46,275 at the top, section 14.1) that is 350 cells in a cluster and 231 at the
 top.
 
 ====== ======= ============================================================= ===== =====

@@ -6,8 +6,9 @@ The first full pass placed 66,493 cells in the cluster and 44,248 at the
 top, and routed 73,268 and 55,893. The cells added after placement were
 broken down by cause from the stage databases and the repair logs, fixed
 where the paths gave a reason, and counted again. Figures before come from
-the layouts of ``fb05ea1``, figures after from the layouts of ``fed7259``
-(both with ``make final-cluster final-top``).
+the layouts of ``fb05ea1``, figures after from the layouts of ``6cb9284``
+(both with ``make final-cluster final-top``; the cluster's layout is the
+same from ``fed7259`` on).
 
 1 Cluster
 =========
@@ -83,15 +84,25 @@ placed (3_place)       66,493       66,493       44,248       41,683
 logic                  63,509       63,509       25,168       25,172
 repeaters and ports    3,111        3,111        26,704       16,284
 clock tree buffers     918          918          340          336
-hold buffers           5,730        2,567        3,675        3,372
-routed (6_final)       73,268       70,105       55,893       45,164
+hold buffers           5,730        2,567        3,675        4,483
+routed (6_final)       73,268       70,105       55,893       46,275
 ====================== ============ ============ ============ ============
 
 Logic is the synthesized netlist with scan and tie cells. The repeater line
-counts the placement and repair buffers and the port buffers. In all, 4 x 70,105 + 45,164 =
-325,584 cells are routed, against 348,921 before. Flow timing after the
+counts the placement and repair buffers and the port buffers. In all, 4 x 70,105 + 46,275 =
+326,695 cells are routed, against 348,921 before. Flow timing after the
 change (the final report, constraints read after extraction): cluster
-setup +23.7 ps and hold +5.1 ps, top setup +41.5 ps and hold +11.3 ps.
+setup +23.7 ps and hold +5.1 ps, top setup +36.5 ps and hold +20.3 ps.
+
+The top's routed hold repair first aimed at 10 ps, as before, and the top
+then routed with 45,164 cells. Flat timing of both levels read -6.9 ps of
+hold at SS (func) and -3.8 ps (shift) on the pass-through inputs, whose
+budgets count there from the mean arrival of all registers, the clusters'
+included, about 17 ps earlier than the top's own reference. The padding had
+covered these paths before. The top's routed repair now aims 20 ps over
+hold, as it aims 20 ps over setup for the same reason, and flat timing
+passes (hold +15.5 ps at SS func, +5.1 ps at FF shift, setup +3.1 ps at SS
+func) for 1,111 more hold buffers.
 
 What is left. The cluster's remaining hold buffers are mostly on its input
 ports (sph_data, hld_data, mrsp_data), whose budgets take the top's
