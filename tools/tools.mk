@@ -14,6 +14,9 @@ PNR = $(PNR_EXE) -no_init -no_splash -exit
 # Options of the router's own that the layout scripts take
 PNR_HOOKS := tools/pnr_hooks.tcl
 
+# The late changes' scripts take these, which also read PNR_HOOKS
+ECO_HOOKS := tools/eco_hooks.tcl
+
 # Versions, which count among the settings of each stage
 SYNTH_VERSION = $(shell $(GATESYN) --version)
 EQUIV_VERSION = $(shell $(EQCHECK) --version 2>&1)
