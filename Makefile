@@ -66,6 +66,7 @@ include $(wildcard flow/layout.mk)
 include tests/checks.mk
 include flow/checks.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # The early check takes each level's placed DEF. Equivalence takes each
 # level's final routed netlist.

@@ -1,0 +1,122 @@
+# ==============================================================================
+# cdu_eco_a.toml  Sign-off configuration of the top level with ECO A
+# ==============================================================================
+
+include = "signoff/cdu.limits.toml"
+name    = "cdu-eco_a"
+design  = "build/eco/eco_a/design/cdu.json"
+
+[files]
+synth = "build/eco/eco_a/synth/cdu/cdu.v"
+def   = "build/eco/eco_a/top/4_final.def"
+gds   = "build/eco/eco_a/top/4_final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+# The change is a script on the routed base. Its new flops join existing
+# clock leaves, and its cell budget is 0.5% of the base's 45,164 cells.
+[frozen]
+start  = "build/top/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_dispatcher.pose_kill*", "u_dispatcher.killed_*", "u_result_merge.killed_turn*"]
+reason = "the kill mask, the dispatcher's result register and the merge's alternation flop are new flops on existing clock leaves"
+
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_removed + cells_resized + cells_moved"
+max    = 225
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cdu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cdu_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["build/eco/eco_a/src/tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["build/eco/eco_a/src/tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["build/eco/eco_a/src/tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name   = "cdu_cluster"
+lef    = "build/eco/eco_a/cluster/abstract/cdu_cluster.lef"
+gds    = "build/eco/eco_a/cluster/4_final.gds"
+lib    = { slow = "build/eco/eco_a/cluster/abstract/cdu_cluster_SS.lib", typical = "build/eco/eco_a/cluster/abstract/cdu_cluster_TT.lib", fast = "build/eco/eco_a/cluster/abstract/cdu_cluster_FF.lib" }
+report = "build/signoff/cdu_cluster-eco_a/report.json"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axi_aresetn"]
+reason = "asynchronous at the pins; each passes a reset synchronizer whose two first flops clear at once and release on their clock"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; the RTL has the scan ports with scan_out tied low"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["load_data[48]", "load_data[49]", "load_data[50]", "load_data[51]", "load_data[52]", "load_data[53]", "load_data[54]", "load_data[55]", "load_data[56]", "load_data[57]", "load_data[58]", "load_data[59]", "load_data[60]", "load_data[61]", "load_data[62]", "load_data[63]"]
+reason = "bits 63:48 of a load beat are reserved and ignored (interface specification, load beat format)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "register addresses are byte addresses whose bits 1:0 are ignored (interface specification, register block)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wstrb[3]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "byte 3 of every writable register holds no field, so its strobe and data bits select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[7]", "s_axi_wdata[15]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]"]
+reason = "reserved bits of the writable registers CTRL, ERR_INJECT and PERF_CTRL (interface specification, register map)"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["u_cluster*.res_data"]
+to     = ["u_result_merge.held_data"]
+reason = "bits 31:26 of each cluster's result are tied low in the cluster, so its timing view gives them no arc and they read as asynchronous"
