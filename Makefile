@@ -81,11 +81,13 @@ LAST_NETLIST_top     ?= build/top/6_final.v
 
 # A stamp holds the hash of its inputs' content and of the settings. It is
 # rewritten only when that hash moves, so a stage reruns when the content of
-# its inputs changes, whatever their dates.
+# its inputs changes, whatever their dates. Steps that run side by side may
+# check one stamp at once, so each writes its own temporary file.
 define stamp
-@mkdir -p $(@D)
-@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@mkdir -p $(@D); \
+temporary=$@.$$$$; \
+{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $$temporary; \
+if cmp -s $$temporary $@; then rm $$temporary; else mv $$temporary $@; fi
 endef
 
 .PHONY: FORCE

@@ -35,6 +35,11 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 23   top routed, skew stage   fb05ea1   +17.6 (3)    0          +10.1 (3)    0       0     n/a       second_pass.rst
 24   cluster sign-off, whole  5143d9a   +17.78       0          +9.11        0       0     13,602    signoff.csv
 25   top sign-off, whole      fb05ea1   +15.99       0          +9.26        0       0     6,953     signoff.csv
+26   cluster routed, recovery fed7259   +23.70       0          +5.12        68 (4)  0     13,331    cell_recovery.rst
+27   top routed, recovery     fed7259   +41.47       0          +11.26       51 (4)  0     n/a       cell_recovery.rst
+28   cluster sign-off, whole  d079f72   +29.73       0          +4.19        68 (4)  0     13,331    signoff.csv
+29   top routed, 20 ps hold   6cb9284   +36.51       0          +20.27       51 (4)  0     n/a       cell_recovery.rst
+30   top sign-off, whole      6cb9284   @@R30@@
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
@@ -45,3 +50,7 @@ path; run 5's estimate read -234 ps on the same terms.
 checks-final``), SS setup and FF shift hold; the flow's own report at
 6_final read +4.55 ps, because its constraints are read before extraction
 and the input budgets then take a delayed register as their reference pin.
+(4) Global-route gcell edges over the adjusted capacity, all with free
+tracks. From row 26 on, the flow's final report reads the constraints after
+extraction; at the cluster it reads about 6 ps less setup than the
+sign-off, on the router's own extraction (``runs/closure.rst``, section 3).
