@@ -263,6 +263,34 @@ check-slack: build/cluster/reports/3_place_func.rpt build/cluster/reports/3_plac
 # The project's own checks on the routed databases
 # ------------------------------------------------------------------------------
 
+# The same checks in parts, for CI to run side by side once the netlists
+# and chains of both levels are written
+FINAL_CHECK_ARGS := CHECK_STAGE=6_final PARASITICS=extracted
+FINAL_NETLISTS   := $(foreach level,cluster,$(NETLIST_CHECK_DIR)/$(level)/6_final/cdu_cluster.v \
+                        $(NETLIST_CHECK_DIR)/$(level)/6_final/chains.txt) \
+                    $(NETLIST_CHECK_DIR)/top/6_final/cdu.v $(NETLIST_CHECK_DIR)/top/6_final/chains.txt
+
+.PHONY: checks-final-netlists checks-final-shift checks-final-timing checks-final-ir
+checks-final-netlists:
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $(FINAL_NETLISTS)
+
+checks-final-shift:
+	status=0; \
+	for check in scan-shift xsim; do \
+	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || status=1; \
+	done; \
+	test $$status -eq 0
+
+checks-final-timing:
+	status=0; \
+	for check in check-flat-timing check-clocks check-size; do \
+	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || status=1; \
+	done; \
+	test $$status -eq 0
+
+checks-final-ir:
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) check-ir
+
 .PHONY: checks-final
 checks-final:
 	status=0; \
@@ -284,7 +312,8 @@ CI_JOBS         := 6
 CI_STEPS        := model-check lint function-top function-cluster \
                    synth-cluster synth-top final-cluster abstract-cluster final-top \
                    early-cluster early-top equiv-cluster equiv-top \
-                   check-layout check-slack checks-final
+                   check-layout check-slack checks-final-netlists \
+                   checks-final-shift checks-final-timing checks-final-ir
 CI_THREADS      := LAYOUT_THREADS=5 THREADS=5
 CI_ARGS_function-top     := SIGNOFF_JOBS=6
 CI_ARGS_function-cluster := SIGNOFF_JOBS=4
@@ -298,7 +327,10 @@ $(CI_DIR)/early-top.result:        $(CI_DIR)/final-top.result
 $(CI_DIR)/equiv-top.result:        $(CI_DIR)/final-top.result
 $(CI_DIR)/check-layout.result:     $(CI_DIR)/final-top.result
 $(CI_DIR)/check-slack.result:      $(CI_DIR)/final-top.result
-$(CI_DIR)/checks-final.result:     $(CI_DIR)/final-top.result
+$(CI_DIR)/checks-final-netlists.result: $(CI_DIR)/final-top.result
+$(CI_DIR)/checks-final-shift.result:    $(CI_DIR)/checks-final-netlists.result
+$(CI_DIR)/checks-final-timing.result:   $(CI_DIR)/final-top.result
+$(CI_DIR)/checks-final-ir.result:       $(CI_DIR)/final-top.result
 
 $(CI_DIR)/%.result:
 	start=$$(date +%s); \
