@@ -621,15 +621,16 @@ provides. The top holds the four clusters (105,000 um2), the banks (54,190 um2)
 and its cells, within the die's 281,000 um2.
 
 The planned cell counts are corrected below from the counts measured at five
-lanes on the base revision, without fill and tap cells. The project's size
+lanes on the base revision, standard cells without fill, tap cells and
+macros. The project's size
 check holds each level's routed count within 10% of the corrected plan.
 
 ================================ ============ ============ ============
 Figure                           Cluster      Top          Total
 ================================ ============ ============ ============
-synthesized                      63,192       24,781       277,549
-placed                           66,493       41,683       307,655
-routed                           70,105       46,275       326,695
+synthesized                      63,186       24,761       277,505
+placed                           66,487       41,663       307,611
+routed                           70,099       46,255       326,651
 clock tree buffers               918 (1.3%)   336 (0.7%)
 hold buffers                     2,567 (3.7%) 4,483 (9.7%)
 repeaters and port buffers       3,111 (4.4%) 16,284 (35%)
@@ -827,8 +828,8 @@ keeps them.
 The table below lists what each change adds at each level, with the difference
 in synthesized cells and flops against the revision before it. The budget of each
 level is 0.5% of the frozen level's placed cells, and it covers cells that are
-added, removed, resized or moved. At the routed base (70,105 cells per cluster and
-46,275 at the top, section 14.1) that is 350 cells in a cluster and 231 at the
+added, removed, resized or moved. At the routed base (70,099 cells per cluster and
+46,255 at the top, section 14.1) that is 350 cells in a cluster and 231 at the
 top.
 
 ====== ======= ============================================================= ===== =====
@@ -847,7 +848,7 @@ B      top     four sticky bits with set and clear, a STATUS write request   56 
 The figures come from synthesis of each revision's patched RTL with the project's
 settings (``make eco-synth-eco_a-cluster`` and the like, against ``make
 synth-cluster``), which gave 63,192 cells in the base cluster and 24,781 at the
-base top. Synthesis also restructures logic next to a change, so they are
+base top, counting the macros. Synthesis also restructures logic next to a change, so they are
 estimates, and the change report of each ECO script gives the count on the
 routed database. Both changes together come to 163 cells in a cluster and 118 at
 the top, within the budget of each level. The result arbiter already carries bit

@@ -2,8 +2,9 @@
 Cell Overhead Recovery
 =======================
 
-The first full pass placed 66,493 cells in the cluster and 44,248 at the
-top, and routed 73,268 and 55,893. The cells added after placement were
+The first full pass placed 66,487 cells in the cluster and 44,228 at the
+top, and routed 73,262 and 55,873 (standard cells, without fill, taps and
+macros, as in the rest of this record). The cells added after placement were
 broken down by cause from the stage databases and the repair logs, fixed
 where the paths gave a reason, and counted again. Figures before come from
 the layouts of ``fb05ea1``, figures after from the layouts of ``6cb9284``
@@ -80,22 +81,22 @@ fill and tap cells.
 Cells                  Cluster      Cluster      Top          Top
                        before       after        before       after
 ====================== ============ ============ ============ ============
-placed (3_place)       66,493       66,493       44,248       41,683
-logic                  63,509       63,509       25,168       25,172
+placed (3_place)       66,487       66,487       44,228       41,663
+logic                  63,503       63,503       25,148       25,152
 repeaters and ports    3,111        3,111        26,704       16,284
 clock tree buffers     918          918          340          336
 hold buffers           5,730        2,567        3,675        4,483
-routed (6_final)       73,268       70,105       55,893       46,275
+routed (6_final)       73,262       70,099       55,873       46,255
 ====================== ============ ============ ============ ============
 
 Logic is the synthesized netlist with scan and tie cells. The repeater line
-counts the placement and repair buffers and the port buffers. In all, 4 x 70,105 + 46,275 =
-326,695 cells are routed, against 348,921 before. Flow timing after the
+counts the placement and repair buffers and the port buffers. In all, 4 x 70,099 + 46,255 =
+326,651 cells are routed, against 348,921 before. Flow timing after the
 change (the final report, constraints read after extraction): cluster
 setup +23.7 ps and hold +5.1 ps, top setup +36.5 ps and hold +20.3 ps.
 
 The top's routed hold repair first aimed at 10 ps, as before, and the top
-then routed with 45,164 cells. Flat timing of both levels read -6.9 ps of
+then routed with 45,144 cells. Flat timing of both levels read -6.9 ps of
 hold at SS (func) and -3.8 ps (shift) on the pass-through inputs, whose
 budgets count there from the mean arrival of all registers, the clusters'
 included, about 17 ps earlier than the top's own reference. The padding had

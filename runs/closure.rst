@@ -46,8 +46,8 @@ fail on a copy of the cluster's report with the drops raised to 2.4% and
 ===============
 
 The recovery is recorded in ``runs/cell_recovery.rst``. The cluster went
-from 73,268 to 70,105 routed cells and the top from 55,893 to 46,275
-(326,695 in all, against 348,921). The specification's sizes section now
+from 73,262 to 70,099 routed cells and the top from 55,873 to 46,255
+(326,651 in all, against 348,921). The specification's sizes section now
 gives the measured counts and the corrected plan (70,000, 45,000 and
 325,000), against which the size check compares.
 
@@ -88,9 +88,60 @@ file.
 5 Whole Sign-Off
 ================
 
-``make signoff`` ran from a clean clone of ``d079f72`` with an empty HOME,
-12 jobs for the cluster's sign-off and 11 for the top's, the own checks
-beside the top's run. Its checkout was advanced to ``c210423`` before the
-top's sign-off began. That commit changes only the pending list, the check
-of the summed drops and the late changes' patches, so no layout or input of
-the sign-off changed.
+``make signoff`` ran from a clean clone of ``d079f72`` with an empty HOME:
+both levels to GDS, then the cluster's sign-off (12 jobs, 58 minutes, 33.5 GB
+at the peak of its whole process tree), then the top's sign-off beside the
+own checks. The own flat timing check failed hold at SS on the top's
+pass-through inputs (-6.9 ps func, -3.8 ps shift), so the top's sign-off was
+stopped and its routed hold margin raised (``runs/cell_recovery.rst``,
+``6cb9284``). The clone was advanced to ``6cb9284`` and both levels rebuilt:
+the cluster's GDS, netlist and views came out byte-identical (checksums in
+the run's log), so its sign-off stands. The top's sign-off (11 jobs), the own
+checks and the summed drop check then ran in the same clone.
+
+The verdicts and figures are below; the top's are taken from that second
+part.
+
+=========================== ======================== ========================
+Figure                      Cluster (``d079f72``)    Top (``6cb9284``)
+=========================== ======================== ========================
+verdict                     SIGNOFF PASS, 26 passed  @@TOPVERDICT@@
+setup WNS, SS func          +29.7 ps                 @@TSETUP@@
+hold WNS, FF                +4.2 ps (func, shift)    @@THOLD@@
+hold WNS, SS                +11.0 ps                 @@THOLDSS@@
+TNS                         0                        0
+router DRC, DRC             0, 0                     0, @@TDRC@@
+static IR drop              0.39% VDD, 0.50% VSS     3.71% VDD, 3.62% VSS (1)
+power                       70.0 mW                  @@TPWR@@
+placed cells, utilization   70,099, 58.0%            @@TCELLS@@
+SLVT share                  8.1%                     0.8%
+port skew, clock skew       16.0 ps, 22.4 ps         @@TSKEW@@
+mutants                     28 of 30, 18 of 20       27 of 30, 19 of 20
+coverage                    100%, 100%               @@TCOV@@
+wall time, peak memory      58 min, 33.5 GB          @@TWALL@@
+=========================== ======================== ========================
+
+(1) At the single node where the drop check takes each cluster's current
+(``cdu:ir``, section 1); elsewhere on the top at most 0.86% and 0.92%.
+
+The own checks on the same layouts all passed: layout and placed slack,
+scan shift (4 chains of the cluster, 16 of the top), four-state (the strict
+clock check listed), flat timing (setup +3.1 ps at SS func, hold +15.5 ps
+at SS func, +10.8 ps at SS shift, +8.5 ps at FF func, +5.1 ps at FF shift),
+size (70,099 and 46,255 placed cells against 70,000 and 45,000), own IR
+(cluster 0.43% VDD and 0.57% VSS; top 1.47% and 1.45%; summed 1.89% and
+2.02% against 3%), clocks (port registers within 19.4 ps of their mean at
+the top and 19.2 ps in a cluster, clock slew at most 51.8 ps), and
+equivalence of both routed netlists with the RTL. The summed sign-off drop
+check read 4.10% VDD and 4.12% VSS, listed under the tool row.
+
+6 CI
+====
+
+The first run of the job graph (``eedf5a6``, beside the top's sign-off at 11
+jobs) failed two steps that checked one stamp at once; with each stamp check
+on its own temporary file (``4d24912``) it passed all 16 steps in 48 minutes,
+with the own final checks, one after another, last on the critical path (26
+minutes). With those checks split into four steps (``ea7fc57``) CI passed
+all 19 steps in 33 minutes, again beside the top's sign-off: final-top ended
+after 11 minutes and the IR check, the longest part, after 22 more.
