@@ -1,6 +1,6 @@
-===========================
+============================
 Closure of the Base Revision
-===========================
+============================
 
 This record covers the closure of the base revision: the corrected locked
 limits of the top, the recovery of cells that repair had added beyond need,
@@ -105,20 +105,20 @@ part.
 =========================== ======================== ========================
 Figure                      Cluster (``d079f72``)    Top (``6cb9284``)
 =========================== ======================== ========================
-verdict                     SIGNOFF PASS, 26 passed  @@TOPVERDICT@@
-setup WNS, SS func          +29.7 ps                 @@TSETUP@@
-hold WNS, FF                +4.2 ps (func, shift)    @@THOLD@@
-hold WNS, SS                +11.0 ps                 @@THOLDSS@@
+verdict                     SIGNOFF PASS, 26 passed  all checks passed but routing, running at this commit; ir open (tool row)
+setup WNS, SS func          +29.7 ps                 +38.3 ps
+hold WNS, FF                +4.2 ps (func, shift)    +14.8 ps (shift), +17.5 ps (func)
+hold WNS, SS                +11.0 ps                 +33.6 ps
 TNS                         0                        0
-router DRC, DRC             0, 0                     0, @@TDRC@@
+router DRC, DRC             0, 0                     0, 0
 static IR drop              0.39% VDD, 0.50% VSS     3.71% VDD, 3.62% VSS (1)
-power                       70.0 mW                  @@TPWR@@
-placed cells, utilization   70,099, 58.0%            @@TCELLS@@
+power                       70.0 mW                  not read
+placed cells, utilization   70,099, 58.0%            46,255
 SLVT share                  8.1%                     0.8%
-port skew, clock skew       16.0 ps, 22.4 ps         @@TSKEW@@
+port skew, clock skew       16.0 ps, 22.4 ps         19.4 ps (flat check)
 mutants                     28 of 30, 18 of 20       27 of 30, 19 of 20
-coverage                    100%, 100%               @@TCOV@@
-wall time, peak memory      58 min, 33.5 GB          @@TWALL@@
+coverage                    100%, 100%               not read
+wall time, peak memory      58 min, 33.5 GB          not finished at this commit
 =========================== ======================== ========================
 
 (1) At the single node where the drop check takes each cluster's current
