@@ -105,20 +105,20 @@ part.
 =========================== ======================== ========================
 Figure                      Cluster (``d079f72``)    Top (``6cb9284``)
 =========================== ======================== ========================
-verdict                     SIGNOFF PASS, 26 passed  all checks passed but routing, running at this commit; ir open (tool row)
+verdict                     SIGNOFF PASS, 26 passed  SIGNOFF OPEN, 27 passed
 setup WNS, SS func          +29.7 ps                 +38.3 ps
 hold WNS, FF                +4.2 ps (func, shift)    +14.8 ps (shift), +17.5 ps (func)
 hold WNS, SS                +11.0 ps                 +33.6 ps
 TNS                         0                        0
 router DRC, DRC             0, 0                     0, 0
 static IR drop              0.39% VDD, 0.50% VSS     3.71% VDD, 3.62% VSS (1)
-power                       70.0 mW                  not read
-placed cells, utilization   70,099, 58.0%            46,255
+power                       70.0 mW                  433.2 mW
+placed cells, utilization   70,099, 58.0%            46,255, 60.1%
 SLVT share                  8.1%                     0.8%
-port skew, clock skew       16.0 ps, 22.4 ps         19.4 ps (flat check)
+port skew, clock skew       16.0 ps, 22.4 ps         11.1 ps, 36.2 ps
 mutants                     28 of 30, 18 of 20       27 of 30, 19 of 20
-coverage                    100%, 100%               not read
-wall time, peak memory      58 min, 33.5 GB          not finished at this commit
+coverage                    100%, 100%               100%, 99.1%
+wall time, peak memory      58 min, 33.5 GB          168 min, 30.7 GB
 =========================== ======================== ========================
 
 (1) At the single node where the drop check takes each cluster's current
@@ -133,7 +133,7 @@ size (70,099 and 46,255 placed cells against 70,000 and 45,000), own IR
 2.02% against 3%), clocks (port registers within 19.4 ps of their mean at
 the top and 19.2 ps in a cluster, clock slew at most 51.8 ps), and
 equivalence of both routed netlists with the RTL. The summed sign-off drop
-check read 4.10% VDD and 4.12% VSS, listed under the tool row.
+check read 4.09% VDD and 4.12% VSS, listed under the tool row.
 
 6 CI
 ====

@@ -39,7 +39,7 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 27   top routed, recovery     fed7259   +41.47       0          +11.26       51 (4)  0     n/a       cell_recovery.rst
 28   cluster sign-off, whole  d079f72   +29.73       0          +4.19        68 (4)  0     13,331    signoff.csv
 29   top routed, 20 ps hold   6cb9284   +36.51       0          +20.27       51 (4)  0     n/a       cell_recovery.rst
-30   top sign-off, whole      6cb9284   +38.34       0          +14.80       51 (4)  0     n/a       closure.rst
+30   top sign-off, whole      6cb9284   +38.34       0          +14.80       51 (4)  0     6,446     signoff.csv
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the

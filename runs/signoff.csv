@@ -1,27 +1,28 @@
 name,figure,value
 cdu,bench_hot_visits_per_cycle,12.065
-cdu,cell_area_um2,6952.82
+cdu,cell_area_um2,6446.23
 cdu,core_area_um2,287444
 cdu,die_area_um2,289947
 cdu,excepted_endpoints,6882
 cdu,exceptions,8
-cdu,hold_slack_ns,0.009259
+cdu,hold_slack_ns,0.014819
 cdu,max_delays_ns,4.909
 cdu,period_ns,0.909
-cdu,setup_slack_ns,0.015988
+cdu,power_mw,433.163
+cdu,setup_slack_ns,0.038342
 cdu,synth_cells,24761
 cdu,timed_endpoints,24742
-cdu,wire_length_um,844279
+cdu,wire_length_um,848868
 cdu_cluster,bench_hot_visits_per_cycle,12.065
-cdu_cluster,cell_area_um2,13602.4
+cdu_cluster,cell_area_um2,13331.4
 cdu_cluster,core_area_um2,27042.7
 cdu_cluster,die_area_um2,27759.3
 cdu_cluster,excepted_endpoints,0
 cdu_cluster,exceptions,2
-cdu_cluster,hold_slack_ns,0.00911
+cdu_cluster,hold_slack_ns,0.004186
 cdu_cluster,period_ns,0.909
-cdu_cluster,power_mw,70.3802
-cdu_cluster,setup_slack_ns,0.01778
+cdu_cluster,power_mw,70.0027
+cdu_cluster,setup_slack_ns,0.029726
 cdu_cluster,synth_cells,63186
 cdu_cluster,timed_endpoints,87930
-cdu_cluster,wire_length_um,369221
+cdu_cluster,wire_length_um,367044
