@@ -40,6 +40,9 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 28   cluster sign-off, whole  d079f72   +29.73       0          +4.19        68 (4)  0     13,331    signoff.csv
 29   top routed, 20 ps hold   6cb9284   +36.51       0          +20.27       51 (4)  0     n/a       cell_recovery.rst
 30   top sign-off, whole      6cb9284   +38.34       0          +14.80       51 (4)  0     6,446     signoff.csv
+31   ECO A cluster, routed    eedf5a6   +4.83        0          +5.12        n/a     0     n/a       eco_first.rst
+32   ECO A top, routed        eedf5a6   +23.02       0          +10.85       n/a     0     n/a       eco_first.rst
+33   ECO B top, routed        eedf5a6   +23.05       0          +10.83       n/a     0     n/a       eco_first.rst
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
