@@ -760,7 +760,9 @@ rule takes precedence over a later one in the same cycle.
 
 1. The mask is held at 0 while ``pose_exit_en`` (``CTRL[0]``) is 0 and while the
    core is in reset. A register block reset clears ``CTRL[0]`` and therefore the
-   mask as well.
+   mask as well. The dispatcher takes ``CTRL[0]`` into a clk flop of its own,
+   because the register block lies at the far edge of the die, so the mask
+   follows the bit one cycle later.
 2. Bit p is set at the edge at which a result of tag p with a hit count above 0 is
    transferred on ``res_*``. The set is taken from the result merge's port
    register and ``res_ready`` in the transfer cycle, not from the registered
@@ -771,9 +773,14 @@ rule takes precedence over a later one in the same cycle.
 Spheres leave the dispatcher's skid register in order. A sphere whose tag has its
 kill bit set when it leaves is not dealt to a cluster. Its ID and tag go into the
 dispatcher's result register instead, which the result merge takes as a fifth
-input, and its result is flagged KILLED. When the dispatcher's register and a
-cluster both hold a result, the merge alternates between the dispatcher and the
-round robin of the clusters, so either waits for at most one result of the other.
+input, and its result is flagged KILLED. The register takes a sphere only while
+it is empty, so that the skid register does not wait on the merge's choice in
+the same cycle, and the dispatcher therefore answers at most one sphere in two
+cycles. When the dispatcher's register and a cluster both hold a result, the
+merge alternates between the dispatcher and the round robin of the clusters, so
+either waits for at most one result of the other. The sphere bus still takes the
+head sphere in every cycle in which a cluster could take it, as in the base, and
+a killed sphere on the bus is ignored because no cluster valid is raised.
 
 The mask drives ``spare_in`` of all four clusters. Each cluster registers it on
 entry, and each lane looks up the bit of a context's tag in stage S of every

@@ -20,8 +20,8 @@ gds   = "build/eco/eco_a/top/4_final.gds"
 [frozen]
 start  = "build/top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_dispatcher.pose_kill*", "u_dispatcher.killed_*", "u_result_merge.killed_turn*"]
-reason = "the kill mask, the dispatcher's result register and the merge's alternation flop are new flops on existing clock leaves"
+except = ["u_dispatcher.pose_kill*", "u_dispatcher.exit_enable*", "u_dispatcher.killed_*", "u_result_merge.killed_turn*"]
+reason = "the kill mask, its enable flop, the dispatcher's result register and the merge's alternation flop are new flops on existing clock leaves"
 
 [[goal]]
 figure = "eco_cells_changed"

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cluster/cdu_cluster.sv b/rtl/cluster/cdu_cluster.sv
---- a/rtl/cluster/cdu_cluster.sv
-+++ b/rtl/cluster/cdu_cluster.sv
+--- a/rtl/cluster/cdu_cluster.sv	2026-12-25 18:34:04.591995580 +0000
++++ b/rtl/cluster/cdu_cluster.sv	2026-12-25 18:34:04.603602644 +0000
 @@ -43,9 +43,7 @@
    output logic [2:0]   sts_parity,
    output logic         sts_overflow,
@@ -41,8 +41,8 @@ diff -ruN a/rtl/cluster/cdu_cluster.sv b/rtl/cluster/cdu_cluster.sv
        .rs_data       (rs_data[lane]),
        .rs_ready      (rs_ready[lane]),
 diff -ruN a/rtl/cluster/cdu_lane.sv b/rtl/cluster/cdu_lane.sv
---- a/rtl/cluster/cdu_lane.sv
-+++ b/rtl/cluster/cdu_lane.sv
+--- a/rtl/cluster/cdu_lane.sv	2026-12-25 18:34:04.592175397 +0000
++++ b/rtl/cluster/cdu_lane.sv	2026-12-25 18:34:04.603952160 +0000
 @@ -40,6 +40,9 @@
    // verilator lint_on UNUSEDSIGNAL
    input  logic         fl_err,
@@ -139,8 +139,8 @@ diff -ruN a/rtl/cluster/cdu_lane.sv b/rtl/cluster/cdu_lane.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
---- a/rtl/top/cdu.sv
-+++ b/rtl/top/cdu.sv
+--- a/rtl/top/cdu.sv	2026-12-25 18:34:04.592853940 +0000
++++ b/rtl/top/cdu.sv	2026-12-25 18:34:04.604251211 +0000
 @@ -137,6 +137,7 @@
    logic [3:0][2:0]   sts_empties;
    logic [3:0][2:0]   sts_parity;
@@ -252,8 +252,8 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
    cdu_regs u_regs (
      .clk_axi            (clk_axi),
 diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
---- a/rtl/top/cdu_dispatcher.sv
-+++ b/rtl/top/cdu_dispatcher.sv
+--- a/rtl/top/cdu_dispatcher.sv	2026-12-25 18:34:04.592989004 +0000
++++ b/rtl/top/cdu_dispatcher.sv	2026-12-25 18:48:59.692518660 +0000
 @@ -25,6 +25,16 @@
    // a result transfer on res_*, registered
    input  logic         result_accept,
@@ -288,25 +288,29 @@ diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
    // --------------------------------------------------------------------------
    // Dealing
    // --------------------------------------------------------------------------
-@@ -77,6 +90,9 @@
+@@ -77,6 +90,10 @@
    logic [1:0] target_index;
    logic       target_found;
    logic [1:0] next_cluster;
 +  logic       head_killed;
++  logic       deal_slot;
 +  logic       deal_pop;
 +  logic       kill_pop;
  
    assign bus_free = ((cluster_valid & ~cluster_ready) == 4'b0000);
  
-@@ -96,20 +112,63 @@
+@@ -96,20 +113,75 @@
      end
    end
  
 -  assign skid_pop = (skid_count != 2'd0) & bus_free & target_found;
-+  // A sphere of a killed pose goes to the result register instead of a cluster
++  // A sphere of a killed pose goes to the result register instead of a
++  // cluster. The register takes a sphere only while it is empty, so that a
++  // pop does not wait on the merge's choice in the same cycle.
 +  assign head_killed = pose_kill[head_sphere[81:80]];
-+  assign deal_pop    = (skid_count != 2'd0) & ~head_killed & bus_free & target_found;
-+  assign kill_pop    = (skid_count != 2'd0) & head_killed & (~killed_valid | killed_taken);
++  assign deal_slot   = (skid_count != 2'd0) & bus_free & target_found;
++  assign deal_pop    = deal_slot & ~head_killed;
++  assign kill_pop    = (skid_count != 2'd0) & head_killed & ~killed_valid;
 +  assign skid_pop    = deal_pop | kill_pop;
  
    always_ff @(posedge clk) begin
@@ -323,7 +327,9 @@ diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
      end
 -    if (skid_pop) begin
 -      cluster_data <= skid_data[skid_read_pointer];
-+    if (deal_pop) begin
++    // The bus takes the head in every slot, as in the base; without a
++    // valid, a killed sphere on it is not read
++    if (deal_slot) begin
 +      cluster_data <= head_sphere;
 +    end
 +  end
@@ -334,6 +340,7 @@ diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
 +
 +  logic [3:0] kill_set;
 +  logic [3:0] kill_clear;
++  logic       exit_enable;
 +
 +  always_comb begin
 +    for (int pose = 0; pose < 4; pose++) begin
@@ -342,12 +349,18 @@ diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
 +    end
 +  end
 +
++  // The enable comes from the register block at the far edge, so it is
++  // taken into a flop here first and the mask follows it one cycle later
++  always_ff @(posedge clk) begin
++    exit_enable <= pose_exit_enable;
++  end
++
 +  // The set is taken in the transfer cycle, so that a pose start offered
 +  // after the last result of the previous pose always clears the bit
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      pose_kill <= '0;
-+    end else if (!pose_exit_enable) begin
++    end else if (!exit_enable) begin
 +      pose_kill <= '0;
 +    end else begin
 +      pose_kill <= (pose_kill & ~kill_clear) | kill_set;
@@ -368,8 +381,8 @@ diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
    end
  
 diff -ruN a/rtl/top/cdu_result_merge.sv b/rtl/top/cdu_result_merge.sv
---- a/rtl/top/cdu_result_merge.sv
-+++ b/rtl/top/cdu_result_merge.sv
+--- a/rtl/top/cdu_result_merge.sv	2026-12-25 18:34:04.593325245 +0000
++++ b/rtl/top/cdu_result_merge.sv	2026-12-25 18:34:04.604777658 +0000
 @@ -11,13 +11,23 @@
    input  logic [3:0][31:0] cluster_data,
    output logic [3:0]       cluster_ready,
