@@ -14,6 +14,7 @@ CHECK_STAGE_cluster ?= $(CHECK_STAGE)
 CHECK_STAGE_top     ?= $(CHECK_STAGE)
 STA_THREADS         ?= 3
 STA_DIR             ?= build/sta/$(CHECK_STAGE)
+CLUSTER_VIEW_DIR    ?= build/cluster/abstract
 STA_PENDING         ?= signoff/pending
 STA_CORNERS         := SS FF
 STA_MODES           := func shift
@@ -23,8 +24,8 @@ FLAT_SDC_shift       = $(SDC_SHIFT_top)
 # estimate, or extracted: the flow's SPEF of each level serves every corner,
 # since the kit has one set of layer values
 PARASITICS          ?= estimate
-SPEF_cluster        ?= build/cluster/$(CHECK_STAGE_cluster).spef
-SPEF_top            ?= build/top/$(CHECK_STAGE_top).spef
+SPEF_cluster        ?= $(LEVEL_DIR_cluster)/$(CHECK_STAGE_cluster).spef
+SPEF_top            ?= $(LEVEL_DIR_top)/$(CHECK_STAGE_top).spef
 
 $(if $(filter estimate extracted,$(PARASITICS)),,$(error PARASITICS is estimate or extracted, not $(PARASITICS)))
 
@@ -39,8 +40,8 @@ ACTIVITY_SIM             ?= tools/activity_sim.sh
 ACTIVITY_CASE            ?= workload
 ACTIVITY_CYCLES          ?= 500
 ACTIVITY_DIR             ?= build/activity
-ACTIVITY_NETLIST_cluster  = build/cluster/$(CHECK_STAGE_cluster).v
-ACTIVITY_NETLIST_top      = build/top/$(CHECK_STAGE_top).v
+ACTIVITY_NETLIST_cluster  = $(LEVEL_DIR_cluster)/$(CHECK_STAGE_cluster).v
+ACTIVITY_NETLIST_top      = $(LEVEL_DIR_top)/$(CHECK_STAGE_top).v
 ACTIVITY_DUMP            := $(ACTIVITY_DIR)/$(CHECK_STAGE_cluster)_$(CHECK_STAGE_top)/$(ACTIVITY_CASE).vcd
 ACTIVITY_SCOPE_top       ?= cdu_tb/dut
 ACTIVITY_SCOPE_cluster   ?= cdu_tb/dut/u_cluster0
@@ -53,13 +54,13 @@ endif
 endif
 
 sta_environment = \
-    FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(STA_THREADS) \
+    FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) BUILD_DIR=$(LEVEL_DIR_$(1)) THREADS=$(STA_THREADS) \
     STAGE=$(CHECK_STAGE_$(1)) PENDING=$(STA_PENDING) CHECK_DIR=$(STA_DIR) \
     SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
-    CLUSTER_LEF=build/cluster/abstract/cdu_cluster.lef \
-    CLUSTER_LIB_SS=build/cluster/abstract/cdu_cluster_SS.lib \
-    CLUSTER_LIB_TT=build/cluster/abstract/cdu_cluster_TT.lib \
-    CLUSTER_LIB_FF=build/cluster/abstract/cdu_cluster_FF.lib
+    CLUSTER_LEF=$(CLUSTER_VIEW_DIR)/cdu_cluster.lef \
+    CLUSTER_LIB_SS=$(CLUSTER_VIEW_DIR)/cdu_cluster_SS.lib \
+    CLUSTER_LIB_TT=$(CLUSTER_VIEW_DIR)/cdu_cluster_TT.lib \
+    CLUSTER_LIB_FF=$(CLUSTER_VIEW_DIR)/cdu_cluster_FF.lib
 
 # $(call sta_run,LEVEL,SCRIPT,LOG,EXTRA ENVIRONMENT): the script's figures
 # and verdict on the console, all of its output in the log

@@ -54,7 +54,7 @@ define eco_stage
 $(ECO_DIR)/$(1)/$(2)/stamps/$(3).sha: FORCE $(4) | $(5)
 	$$(call stamp,$(ECO_SCRIPTS) $(4) $(5),$$(PNR) $(1) $(2))
 
-$(6) &: $(ECO_DIR)/$(1)/$(2)/stamps/$(3).sha $(5)
+$(6) &: $(ECO_DIR)/$(1)/$(2)/stamps/$(3).sha | $(5)
 	$$(call eco_run,$(1),$(2),$(3))
 endef
 
@@ -164,7 +164,8 @@ $(foreach layout,$(ECO_LAYOUTS),$(eval $(call eco_equivalence_rules,$(word 1,$(s
 # ------------------------------------------------------------------------------
 
 # The sign-off reads RTL and bench from a design file. Each revision gets a
-# copy whose paths lead into its patched sources.
+# copy whose paths lead into its patched sources, and whose bench finds its
+# includes from the copy's root.
 define eco_design_rules
 $(ECO_DIR)/$(1)/design/$(2).json: designs/$(2).json $(ECO_DIR)/$(1)/src/patched
 	mkdir -p $$(@D)
@@ -172,7 +173,8 @@ $(ECO_DIR)/$(1)/design/$(2).json: designs/$(2).json $(ECO_DIR)/$(1)/src/patched
 	    move = lambda item: [move(x) for x in item] if isinstance(item, list) else \
 	        {key: move(value) for key, value in item.items()} if isinstance(item, dict) else \
 	        os.path.join(root, item) if isinstance(item, str) and os.path.exists(os.path.join(root, item)) else item; \
-	    json.dump(move(json.load(open(source))), open(target, "w"), indent=2)' \
+	    design = move(json.load(open(source))); design["bench"]["inc"] = design["bench"].get("inc", []) + [root]; \
+	    json.dump(design, open(target, "w"), indent=2)' \
 	    $$< $$@ $(ECO_DIR)/$(1)/src
 endef
 
@@ -199,3 +201,53 @@ eco-layout: $(foreach layout,$(subst :,-,$(ECO_LAYOUTS)),eco-layout-$(layout))
 eco-report: $(foreach layout,$(subst :,-,$(ECO_LAYOUTS)),eco-report-$(layout))
 eco-equiv:  $(foreach layout,$(subst :,-,$(ECO_LAYOUTS)),eco-equiv-$(layout))
 eco-gds:    $(foreach layout,$(subst :,-,$(ECO_LAYOUTS)),eco-gds-$(layout))
+
+# ------------------------------------------------------------------------------
+# The project's own checks on each revision
+# ------------------------------------------------------------------------------
+
+# The base's checks on the final databases of a revision, each in folders
+# of its own. Both revisions take the cluster of ECO A.
+eco_check_arguments = \
+    CHECK_STAGE=4_final PARASITICS=extracted \
+    LEVEL_DIR_cluster=$(ECO_CLUSTER) LEVEL_DIR_top=$(ECO_DIR)/$(1)/top \
+    CLUSTER_VIEW_DIR=$(ECO_CLUSTER_VIEWS) NETLIST_CHECK_DIR=$(BUILD)/checks/$(1) \
+    STA_DIR=$(BUILD)/sta/$(1) ACTIVITY_DIR=$(BUILD)/activity/$(1)
+
+ECO_CHECKS := scan-shift xsim check-flat-timing check-clocks check-size check-ir
+
+define eco_check_rules
+.PHONY: eco-checks-$(1)
+eco-checks-$(1):
+	status=0; \
+	for check in $(ECO_CHECKS); do \
+	    $$(MAKE) --no-print-directory $(call eco_check_arguments,$(1)) $$$$check || status=1; \
+	done; \
+	test $$$$status -eq 0
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_check_rules,$(revision))))
+
+# ------------------------------------------------------------------------------
+# Sign-off of each revision's levels
+# ------------------------------------------------------------------------------
+
+# As for the base: one whole run at a time, its peak memory and verdict
+# kept beside its log. The top's run reads the cluster's report.
+ECO_SIGNOFF_INPUTS_cluster = $(ECO_CLUSTER)/4_final.gds $(ECO_DIR)/eco_a/design/cdu_cluster.json
+ECO_SIGNOFF_INPUTS_top     = $(ECO_DIR)/$(1)/top/4_final.gds $(ECO_DIR)/$(1)/design/cdu.json
+
+define eco_signoff_rules
+.PHONY: signoff-$(1)-$(2)
+signoff-$(1)-$(2): $(call ECO_SIGNOFF_INPUTS_$(2),$(1))
+	flow/memory_peak.sh $(BUILD)/signoff-$(1)-$(2).memory \
+	    signoff run $(ECO_CONFIG_$(1)_$(2)) -j $$(SIGNOFF_JOBS_$(2)) --record $$(SIGNOFF_ARGS) \
+	    > $(BUILD)/signoff-$(1)-$(2).log 2>&1; \
+	status=$$$$?; \
+	verdict=$$$$(grep '^SIGNOFF' $(BUILD)/signoff-$(1)-$(2).log | tail -n 1); \
+	echo "$(1) $(2): $$$${verdict:-no verdict}; $$$$(cat $(BUILD)/signoff-$(1)-$(2).memory)" \
+	    > $(BUILD)/signoff-$(1)-$(2).verdict; \
+	exit $$$$status
+endef
+
+$(foreach layout,$(ECO_LAYOUTS),$(eval $(call eco_signoff_rules,$(word 1,$(subst :, ,$(layout))),$(word 2,$(subst :, ,$(layout))))))

@@ -10,10 +10,14 @@ BUILD               ?= build
 CHECK_STAGE         ?= 3_place
 CHECK_STAGE_cluster ?= $(CHECK_STAGE)
 CHECK_STAGE_top     ?= $(CHECK_STAGE)
-NETLIST_CHECK_DIR   := $(BUILD)/checks
+NETLIST_CHECK_DIR   ?= $(BUILD)/checks
 
-CHECK_DATABASE_cluster := $(BUILD)/cluster/$(CHECK_STAGE_cluster).odb
-CHECK_DATABASE_top     := $(BUILD)/top/$(CHECK_STAGE_top).odb
+# A late change's databases lie in a folder of their own
+LEVEL_DIR_cluster   ?= $(BUILD)/cluster
+LEVEL_DIR_top       ?= $(BUILD)/top
+
+CHECK_DATABASE_cluster := $(LEVEL_DIR_cluster)/$(CHECK_STAGE_cluster).odb
+CHECK_DATABASE_top     := $(LEVEL_DIR_top)/$(CHECK_STAGE_top).odb
 CHECK_WORK_cluster     := $(NETLIST_CHECK_DIR)/cluster/$(CHECK_STAGE_cluster)
 CHECK_WORK_top         := $(NETLIST_CHECK_DIR)/top/$(CHECK_STAGE_top)
 CHECK_NETLIST_cluster  := $(CHECK_WORK_cluster)/cdu_cluster.v
