@@ -67,6 +67,7 @@ include tests/checks.mk
 include flow/checks.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 # The early check takes each level's placed DEF. Equivalence takes each
 # level's final routed netlist.

@@ -1,0 +1,91 @@
+# ==============================================================================
+# handoff.mk  Views of each revision for chip integration
+# ==============================================================================
+
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_REVISIONS := base eco_a eco_ab
+HANDOFF_CORNERS   := SS TT FF
+
+# ------------------------------------------------------------------------------
+# Final databases of each revision
+# ------------------------------------------------------------------------------
+
+# Both late revisions take the cluster of ECO A
+HANDOFF_FOLDER_base_cluster  := build/cluster
+HANDOFF_FOLDER_base_top      := build/top
+HANDOFF_FOLDER_eco_a_cluster := $(ECO_DIR)/eco_a/cluster
+HANDOFF_FOLDER_eco_a_top     := $(ECO_DIR)/eco_a/top
+HANDOFF_FOLDER_eco_ab_cluster := $(ECO_DIR)/eco_a/cluster
+HANDOFF_FOLDER_eco_ab_top    := $(ECO_DIR)/eco_ab/top
+
+HANDOFF_STAGE_base   := 6_final
+HANDOFF_STAGE_eco_a  := 4_final
+HANDOFF_STAGE_eco_ab := 4_final
+
+HANDOFF_STAMP_base_top   := build/top/stamps/6_final.sha
+HANDOFF_STAMP_eco_a_top  := $(ECO_DIR)/eco_a/top/stamps/final.sha
+HANDOFF_STAMP_eco_ab_top := $(ECO_DIR)/eco_ab/top/stamps/final.sha
+
+handoff_cluster_views = $(HANDOFF_FOLDER_$(1)_cluster)/abstract
+
+# ------------------------------------------------------------------------------
+# Timing views and LEF of the top
+# ------------------------------------------------------------------------------
+
+# One session a corner, from constraints without driving cells, as for the
+# cluster. The top's view reads the revision's cluster views.
+handoff_top_run = \
+    FLOW_HOME=$(FLOW_HOME) LEVEL=top BUILD_DIR=$(HANDOFF_FOLDER_$(1)_top) THREADS=$(LAYOUT_THREADS) \
+    PNR_HOOKS=$(PNR_HOOKS) SDC_FUNC=$(SDC_FUNC_top) SDC_SHIFT=$(SDC_SHIFT_top) \
+    CLUSTER_LEF=$(call handoff_cluster_views,$(1))/cdu_cluster.lef \
+    CLUSTER_LIB_$(2)=$(call handoff_cluster_views,$(1))/cdu_cluster_$(2).lib \
+    CORNER=$(2) STAGE=$(HANDOFF_STAGE_$(1)) \
+    $(PNR) flow/abstract.tcl > $(HANDOFF_FOLDER_$(1)_top)/logs/abstract_$(2).log 2>&1 \
+    || { tail -n 30 $(HANDOFF_FOLDER_$(1)_top)/logs/abstract_$(2).log; exit 1; }
+
+define handoff_top_rules
+$(HANDOFF_FOLDER_$(1)_top)/stamps/abstract.sha: FORCE $(HANDOFF_STAMP_$(1)_top)
+	$$(call stamp,flow/common.tcl $(PNR_HOOKS) flow/abstract.tcl $(HANDOFF_STAMP_$(1)_top) $(SDC_FUNC_top) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_cluster_views,$(1))/cdu_cluster_$(corner).lib),$$(PNR))
+
+$(HANDOFF_FOLDER_$(1)_top)/abstract/cdu.lef $(HANDOFF_FOLDER_$(1)_top)/abstract/cdu_SS.lib &: \
+        $(HANDOFF_FOLDER_$(1)_top)/stamps/abstract.sha
+	mkdir -p $(HANDOFF_FOLDER_$(1)_top)/logs
+	$$(call handoff_top_run,$(1),SS)
+
+$(foreach corner,TT FF,
+$(HANDOFF_FOLDER_$(1)_top)/abstract/cdu_$(corner).lib: $(HANDOFF_FOLDER_$(1)_top)/stamps/abstract.sha
+	mkdir -p $(HANDOFF_FOLDER_$(1)_top)/logs
+	$$(call handoff_top_run,$(1),$(corner))
+)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top_rules,$(revision))))
+
+# ------------------------------------------------------------------------------
+# Hand-off folders
+# ------------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so each corner's SPEF is the same
+# extraction under the corner's name
+handoff_files = \
+    $(foreach level,cluster top,$(HANDOFF_FOLDER_$(1)_$(level))/$(HANDOFF_STAGE_$(1)).gds \
+        $(HANDOFF_FOLDER_$(1)_$(level))/$(HANDOFF_STAGE_$(1)).v \
+        $(HANDOFF_FOLDER_$(1)_$(level))/$(HANDOFF_STAGE_$(1)).spef \
+        $(HANDOFF_FOLDER_$(1)_$(level))/abstract/$(DESIGN_$(level)).lef \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER_$(1)_$(level))/abstract/$(DESIGN_$(level))_$(corner).lib)) \
+    $(foreach level,cluster top,$(SDC_FUNC_$(level)) $(SDC_SHIFT_$(level)))
+
+define handoff_folder_rules
+$(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) flow/handoff.sh
+	flow/handoff.sh $(HANDOFF_DIR)/$(1) $(1) \
+	    $(foreach level,cluster top,$(DESIGN_$(level))=$(HANDOFF_FOLDER_$(1)_$(level)):$(HANDOFF_STAGE_$(1)):$(SDC_FUNC_$(level)):$(SDC_SHIFT_$(level)))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST.txt
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_folder_rules,$(revision))))
+
+.PHONY: handoff
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
