@@ -424,6 +424,39 @@ if {$stage eq "place"} {
     puts "eco: [llength $added] new flops joined the chains and clock leaves"
 
     # --------------------------------------------------------------------------
+    # Input buffers on ports that the change starts to use
+    # --------------------------------------------------------------------------
+
+    # Every input port of the base meets a buffer first. A port that led
+    # nowhere in the base, such as a cluster's spare_in, takes one beside
+    # its pin when the change connects it.
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads   [$net getITerms]
+        set changed 0
+        foreach iterm $loads {
+            if {![dict exists $before [[$iterm getInst] getName]]} {
+                set changed 1
+            }
+        }
+        if {!$changed || ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set x   [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y   [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+            -location [list $x $y] -buffer_name input_$name -net_name ${name}_buffered
+        incr port_buffers
+    }
+    puts "eco: $port_buffers input ports took a buffer"
+
+    # --------------------------------------------------------------------------
     # Legal places for the new cells only
     # --------------------------------------------------------------------------
 
