@@ -198,7 +198,15 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 SIGNOFF_ARGS         ?=
 SIGNOFF_JOBS_cluster ?= 14
 SIGNOFF_JOBS_top     ?= 11
-SIGNOFF_OWN          := check-layout check-slack checks-final equiv-cluster equiv-top
+SIGNOFF_OWN          := check-layout check-slack checks-final equiv-cluster equiv-top \
+                        eco-report eco-equiv eco-checks-eco_a eco-checks-eco_ab
+
+# The base's levels first, then each revision's, one whole run at a time
+SIGNOFF_RUNS         := cluster top eco_a-cluster eco_a-top eco_ab-top
+
+# Cluster and top reports whose drops add, for each revision
+IR_SUMS              := base:cdu_cluster:cdu eco_a:cdu_cluster-eco_a:cdu-eco_a \
+                        eco_ab:cdu_cluster-eco_a:cdu-eco_ab
 
 define signoff_run_rules
 .PHONY: signoff-$(1)
@@ -228,24 +236,35 @@ signoff-own:
 	test $$status -eq 0
 
 # The drops that the sign-off reads at each level add up on each rail
+IR_SUM_CLUSTER ?= cdu_cluster
+IR_SUM_TOP     ?= cdu
+
 .PHONY: check-ir-signoff
 check-ir-signoff:
-	flow/check_ir_sum.py $(BUILD)/signoff/cdu_cluster/report.json $(BUILD)/signoff/cdu/report.json
+	flow/check_ir_sum.py $(BUILD)/signoff/$(IR_SUM_CLUSTER)/report.json $(BUILD)/signoff/$(IR_SUM_TOP)/report.json
 
 .PHONY: signoff
-signoff: final-cluster abstract-cluster final-top
+signoff: final-cluster abstract-cluster final-top eco-signoff-inputs
 	start=$$(date +%s); status=0; \
 	rm -f $(BUILD)/signoff-verdicts.txt $(BUILD)/signoff-*.verdict; \
 	$(MAKE) --no-print-directory signoff-cluster || status=1; \
 	$(MAKE) --no-print-directory signoff-own THREADS=4 LAYOUT_THREADS=4 & own=$$!; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	if $(MAKE) --no-print-directory check-ir-signoff > $(BUILD)/signoff-check-ir-signoff.log 2>&1; then \
-	    echo "check-ir-signoff: passed" > $(BUILD)/signoff-ir.verdict; \
-	else \
-	    echo "check-ir-signoff: failed" > $(BUILD)/signoff-ir.verdict; status=1; \
-	fi; \
+	for run in $(wordlist 2,$(words $(SIGNOFF_RUNS)),$(SIGNOFF_RUNS)); do \
+	    $(MAKE) --no-print-directory signoff-$$run || status=1; \
+	done; \
+	for sum in $(IR_SUMS); do \
+	    revision=$${sum%%:*}; reports=$${sum#*:}; \
+	    if $(MAKE) --no-print-directory check-ir-signoff IR_SUM_CLUSTER=$${reports%%:*} IR_SUM_TOP=$${reports#*:} \
+	            > $(BUILD)/signoff-check-ir-signoff-$$revision.log 2>&1; then \
+	        echo "check-ir-signoff $$revision: passed" >> $(BUILD)/signoff-ir.verdict; \
+	    else \
+	        echo "check-ir-signoff $$revision: failed" >> $(BUILD)/signoff-ir.verdict; status=1; \
+	    fi; \
+	done; \
 	wait $$own || status=1; \
-	cat $(BUILD)/signoff-cdu_cluster.verdict $(BUILD)/signoff-cdu.verdict $(BUILD)/signoff-own.verdict \
+	cat $(BUILD)/signoff-cdu_cluster.verdict $(BUILD)/signoff-cdu.verdict \
+	    $(BUILD)/signoff-eco_a-cluster.verdict $(BUILD)/signoff-eco_a-top.verdict \
+	    $(BUILD)/signoff-eco_ab-top.verdict $(BUILD)/signoff-own.verdict \
 	    $(BUILD)/signoff-ir.verdict > $(BUILD)/signoff-verdicts.txt; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the layouts" >> $(BUILD)/signoff-verdicts.txt; \
 	cat $(BUILD)/signoff-verdicts.txt; \
@@ -314,7 +333,8 @@ CI_STEPS        := model-check lint function-top function-cluster \
                    synth-cluster synth-top final-cluster abstract-cluster final-top \
                    early-cluster early-top equiv-cluster equiv-top \
                    check-layout check-slack checks-final-netlists \
-                   checks-final-shift checks-final-timing checks-final-ir
+                   checks-final-shift checks-final-timing checks-final-ir \
+                   eco-lint eco-bench
 CI_THREADS      := LAYOUT_THREADS=5 THREADS=5
 CI_ARGS_function-top     := SIGNOFF_JOBS=6
 CI_ARGS_function-cluster := SIGNOFF_JOBS=4

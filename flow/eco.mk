@@ -159,6 +159,10 @@ endef
 
 $(foreach layout,$(ECO_LAYOUTS),$(eval $(call eco_equivalence_rules,$(word 1,$(subst :, ,$(layout))),$(word 2,$(subst :, ,$(layout))))))
 
+# The changed cluster's proof gave no answer with four threads, and one
+# thread proves it
+$(ECO_DIR)/eco_a/cluster/equiv/proved: override THREADS = 1
+
 # ------------------------------------------------------------------------------
 # Frozen-layout check of the sign-off drafts
 # ------------------------------------------------------------------------------
@@ -251,3 +255,10 @@ signoff-$(1)-$(2): $(call ECO_SIGNOFF_INPUTS_$(2),$(1))
 endef
 
 $(foreach layout,$(ECO_LAYOUTS),$(eval $(call eco_signoff_rules,$(word 1,$(subst :, ,$(layout))),$(word 2,$(subst :, ,$(layout))))))
+
+# Everything that the revisions' sign-off runs and own checks read, built
+# before any of them starts
+.PHONY: eco-signoff-inputs
+eco-signoff-inputs: $(ECO_SIGNOFF_INPUTS_cluster) \
+    $(call ECO_SIGNOFF_INPUTS_top,eco_a) $(call ECO_SIGNOFF_INPUTS_top,eco_ab) \
+    $(ECO_CLUSTER_VIEWS)/cdu_cluster_TT.lib
