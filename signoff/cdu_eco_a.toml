@@ -16,7 +16,7 @@ gds   = "build/eco/eco_a/top/4_final.gds"
 # ------------------------------------------------------------------------------
 
 # The change is a script on the routed base. Its new flops join existing
-# clock leaves, and its cell budget is 0.5% of the base's 45,164 cells.
+# clock leaves, and its cell budget is 0.5% of the base's 46,275 cells.
 [frozen]
 start  = "build/top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -26,7 +26,7 @@ reason = "the kill mask, its enable flop, the dispatcher's result register and t
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 225
+max    = 231
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -16,7 +16,7 @@ gds   = "build/eco/eco_ab/top/4_final.gds"
 # ------------------------------------------------------------------------------
 
 # The change is a script on the routed top of ECO A. Its new flops join
-# existing clock leaves, and its cell budget is 0.5% of the base's 45,164
+# existing clock leaves, and its cell budget is 0.5% of the base's 46,275
 # cells.
 [frozen]
 start  = "build/eco/eco_a/top/4_final.def"
@@ -27,7 +27,7 @@ reason = "the four sticky overflow bits, the STATUS write request and write data
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 225
+max    = 231
 
 # ------------------------------------------------------------------------------
 # Modes
