@@ -845,10 +845,10 @@ Change Level   Added                                                         Cel
 A      cluster ``spare_in`` entry register, and in each lane a stage-C kill  163   24
                flop, the tag lookup, the KILLED gating of the result fields
                and bit 25 through stage N and the two-entry result FIFO
-A      top     kill mask with its set and clear logic, the dispatcher's      62    24
-               result register and its path from the skid register, the
-               merge's fifth input with its alternation flop
-B      top     four sticky bits with set and clear, a STATUS write request   56    6
+A      top     kill mask with its set and clear logic and its enable flop,   31    25
+               the dispatcher's result register and its path from the skid
+               register, the merge's fifth input with its alternation flop
+B      top     four sticky bits with set and clear, a STATUS write request   82    6
                and write data bit 7 on clk_axi, bits 7:4 of the STATUS read
 ====== ======= ============================================================= ===== =====
 
@@ -857,8 +857,10 @@ settings (``make eco-synth-eco_a-cluster`` and the like, against ``make
 synth-cluster``), which gave 63,192 cells in the base cluster and 24,781 at the
 base top, counting the macros. Synthesis also restructures logic next to a change, so they are
 estimates, and the change report of each ECO script gives the count on the
-routed database. Both changes together come to 163 cells in a cluster and 118 at
-the top, within the budget of each level. The result arbiter already carries bit
+routed database. Both changes together come to 163 cells in a cluster and 113 at
+the top in synthesis, within the budget of each level, but layout adds
+repeaters, polarity inverters and repair, and the ECO A top's change report
+exceeds the budget (run record "Late Changes on the Netlist Freeze", section 2). The result arbiter already carries bit
 25 in flops, which the base keeps, so the cluster adds no flop there. New flops
 are placed beside their logic on existing clock leaves of the same gating, the
 ungated core clock for all of them but the two flops of ECO B on clk_axi, and join
