@@ -14,10 +14,6 @@ proc eco_take_netlist {netlist} {
     return [update_netlist -top $::design $netlist]
 }
 
-proc eco_wiring_faults {} {
-    return [check_wiring]
-}
-
 # Repair on extracted wires, for a change that broke timing. Limits and
 # hold come first. The second call has -all_gains because without it the
 # repair judged a setup miss of 435 ps at the top out of reach and stopped,
