@@ -11,9 +11,9 @@ detailed_route \
     -bottom_routing_layer M2 \
     -top_routing_layer    $top_layer \
     -output_drc           $build/reports/5_route_drc.rpt \
-    -droute_time_limit    3600
+    {*}[route_time_limit 3600]
 
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "detail_route: wiring faults $faults"
 if {$faults > 0} {
     error "detail_route: $faults nets are open or not fully routed"

@@ -523,16 +523,16 @@ if {$stage eq "route"} {
         -bottom_routing_layer M2 \
         -top_routing_layer    $top_layer \
         -output_drc           $eco_dir/reports/3_route_drc.rpt \
-        -droute_time_limit    1800
+        {*}[route_time_limit 1800]
 
-    set faults [eco_wiring_faults]
+    set faults [wiring_faults]
     puts "eco: wiring faults $faults"
     if {$faults > 0} {
         error "eco: $faults nets are open or not fully routed"
     }
 
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extraction_rules $platform/rcx_patterns.rules
+    extract_for_timing $platform/rcx_patterns.rules
     read_constraints func
     set setup [sta::worst_slack -max]
     set hold  [sta::worst_slack -min]
@@ -549,7 +549,7 @@ if {$stage eq "route"} {
     }
     if {$setup < 0 || $hold < 0} {
         eco_repair_routed $platform/rcx_patterns.rules $setup_margin $hold_margin
-        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        extract_for_timing $platform/rcx_patterns.rules
         read_constraints func
     }
     report_worst_slack -max
@@ -573,8 +573,8 @@ if {$stage eq "shift"} {
     set_layer_values
     set ::clock_tree_built 1
     read_constraints shift
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extraction_rules $platform/rcx_patterns.rules
+    extract_for_timing $platform/rcx_patterns.rules
 
     set_false_path -hold -to [functional_data_pins]
     set_false_path -hold -to [functional_outputs]
@@ -582,7 +582,7 @@ if {$stage eq "shift"} {
     puts [format "eco: chain hold %.2f ps" $hold]
     if {$hold < 0} {
         eco_repair_routed $platform/rcx_patterns.rules 0 [expr {$level eq "top" ? 10 : 5}]
-        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        extract_for_timing $platform/rcx_patterns.rules
     }
     report_worst_slack -min
 
@@ -691,13 +691,13 @@ if {$stage eq "final"} {
     }
 
     file mkdir $eco_dir/reports
-    detailed_route -check_only -output_drc $eco_dir/reports/4_final_drc.rpt
+    route_check $eco_dir/reports/4_final_drc.rpt
     if {[file size $eco_dir/reports/4_final_drc.rpt] > 0} {
         error "eco: the router's check leaves violations in $eco_dir/reports/4_final_drc.rpt"
     }
 
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics -for_timing
+    extraction_rules $platform/rcx_patterns.rules
+    extract_for_timing
     write_spef $eco_dir/4_final.spef
 
     # Port budgets count from the clock arrivals, read after extraction

@@ -31,23 +31,16 @@ if {$level eq "top"} {
     set setup_margin 3
     set hold_margin  5
 }
-set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing \
-    -rounds       4 \
-    -setup_margin $setup_margin \
-    -hold_margin  $hold_margin \
-    -hold_args    $::hold_repair_options \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args   [list -droute_time_limit 1800]
+extraction_rules $platform/rcx_patterns.rules
+repair_on_routes $platform/rcx_patterns.rules 4 $setup_margin $hold_margin
 
-
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "eco_route: wiring faults $faults"
 if {$faults > 0} {
     error "eco_route: $faults nets are open or not fully routed"
 }
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -42,21 +42,16 @@ if {$level eq "top"} {
 } else {
     set hold_margin 5
 }
-set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing \
-    -rounds      2 \
-    -hold_margin $hold_margin \
-    -hold_args   $::hold_repair_options \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args   [list -droute_time_limit 1800]
+extraction_rules $platform/rcx_patterns.rules
+repair_on_routes $platform/rcx_patterns.rules 2 "" $hold_margin
 
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "eco_shift: wiring faults $faults"
 if {$faults > 0} {
     error "eco_shift: $faults nets are open or not fully routed"
 }
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 

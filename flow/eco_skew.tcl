@@ -12,8 +12,8 @@ source [file dirname [info script]]/common.tcl
 load_design 5_eco
 set ::clock_tree_built 1
 read_constraints func
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extraction_rules $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 set early_limit  22.0
 set delay_buffer BUFx4_ASAP7_75t_R
@@ -125,28 +125,22 @@ if {[llength $early] > 0} {
     detailed_route \
         -bottom_routing_layer M2 \
         -top_routing_layer    $top_layer \
-        -droute_time_limit    1800
+        {*}[route_time_limit 1800]
 
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_for_timing $platform/rcx_patterns.rules
     early_registers [port_register_arrivals]
 
     # The delayed clocks cost hold on the paths into those registers
-    repair_routed_timing \
-        -rounds       2 \
-        -setup_margin 20 \
-        -hold_margin  10 \
-        -hold_args    $::hold_repair_options \
-        -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-        -route_args   [list -droute_time_limit 1800]
+    repair_on_routes $platform/rcx_patterns.rules 2 20 10
 }
 
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "eco_skew: wiring faults $faults"
 if {$faults > 0} {
     error "eco_skew: $faults nets are open or not fully routed"
 }
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 early_registers [port_register_arrivals]
 report_worst_slack -max
 report_worst_slack -min

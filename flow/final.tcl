@@ -22,13 +22,13 @@ check_placement -verbose
 save_stage 6_final
 write_verilog $build/6_final.v
 
-detailed_route -check_only -output_drc $build/reports/6_final_drc.rpt
+route_check $build/reports/6_final_drc.rpt
 if {[file size $build/reports/6_final_drc.rpt] > 0} {
     error "final: the router's check leaves violations in $build/reports/6_final_drc.rpt"
 }
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extraction_rules $platform/rcx_patterns.rules
+extract_for_timing
 write_spef $build/6_final.spef
 
 # Port budgets count from a reference pin that the constraints choose by the
