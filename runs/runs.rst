@@ -43,6 +43,10 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 31   ECO A cluster, routed    eedf5a6   +4.83        0          +5.12        n/a     0     n/a       eco_first.rst
 32   ECO A top, routed        eedf5a6   +23.02       0          +10.85       n/a     0     n/a       eco_first.rst
 33   ECO B top, routed        eedf5a6   +23.05       0          +10.83       n/a     0     n/a       eco_first.rst
+34   ECO A cluster, routed    85cdba2   +21.24       0          +5.12        n/a     0     n/a       eco_freeze.rst
+35   ECO A top, routed        85cdba2   +21.56       0          +12.51       n/a     0     n/a       eco_freeze.rst
+36   ECO A+B top, routed      85cdba2   +21.40       0          +12.58       n/a     0     n/a       eco_freeze.rst
+37   ECO A cluster sign-off   85cdba2   +22.29       0          +4.19        n/a     0     13,347    signoff.csv
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
