@@ -17,8 +17,11 @@ which are synchronous to ``s_axi_aclk`` (clk_axi, the core clock divided by two)
 A transfer on a valid/ready pair takes place at a rising clock edge at which both
 are 1. Once raised, a valid is held with its data until the transfer, and the
 AXI4-Lite ports follow the AXI rules. Every ready and valid output of the unit is
-driven straight from a flop, so no output depends on an input in the same cycle.
-Ready and valid outputs are 0 while the reset of their clock domain is applied.
+driven from a flop, so no output depends on an input in the same cycle. The five
+AXI4-Lite ready and valid outputs are the AND of their flop and the reset
+synchronizer's hold output, so that they fall with ``s_axi_aresetn`` without a
+clock edge (section 9). Ready and valid outputs are 0 while the reset of their
+clock domain is applied.
 
 Budgets in the tables below are external delays against the clock at the pin. In
 shift mode all ports have 4.0 ns. The external driver of each input is a
