@@ -565,9 +565,13 @@ if {$stage eq "route"} {
 # Shift-mode hold of the chains
 # ==============================================================================
 
-# New links join neighbours on one leaf or on near leaves. Only the chains
-# are judged here, as in the base's shift-mode repair, and they are repaired
-# only where one misses.
+# New links join neighbours on one leaf or on near leaves. The chains and
+# the data inputs of the change's new flops are judged here, and repaired
+# only where one misses. The base's other functional paths met in shift
+# mode already. A new clk_axi flop of ECO B, fed from an input port, missed
+# shift-mode hold by 46 ps in flat timing when only the chains were judged,
+# because in shift mode the register block's clock comes later through the
+# divider's output cell.
 if {$stage eq "shift"} {
     read_db $eco_dir/3_route.odb
     set_layer_values
@@ -576,10 +580,26 @@ if {$stage eq "shift"} {
     extraction_rules $platform/rcx_patterns.rules
     extract_for_timing $platform/rcx_patterns.rules
 
-    set_false_path -hold -to [functional_data_pins]
+    set new_flops {}
+    set handle [open $chain_list]
+    foreach line [split [read $handle] \n] {
+        if {$line ne ""} {
+            dict set new_flops [string map {\\ {}} [lindex [split $line \t] 0]] 1
+        }
+    }
+    close $handle
+    set held_pins {}
+    foreach pin [functional_data_pins] {
+        set owner [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+        if {![dict exists $new_flops $owner]} {
+            lappend held_pins $pin
+        }
+    }
+    puts "eco: [dict size $new_flops] new flops keep their data inputs in the shift-mode check"
+    set_false_path -hold -to $held_pins
     set_false_path -hold -to [functional_outputs]
     set hold [sta::worst_slack -min]
-    puts [format "eco: chain hold %.2f ps" $hold]
+    puts [format "eco: chain and new flop hold %.2f ps" $hold]
     if {$hold < 0} {
         eco_repair_routed $platform/rcx_patterns.rules 0 [expr {$level eq "top" ? 10 : 5}]
         extract_for_timing $platform/rcx_patterns.rules
