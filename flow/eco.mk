@@ -72,6 +72,10 @@ $(eval $(call eco_stage,$(1),$(2),shift,$(ECO_DIR)/$(1)/$(2)/stamps/route.sha $(
 $(eval $(call eco_stage,$(1),$(2),final,$(ECO_DIR)/$(1)/$(2)/stamps/shift.sha,\
     $(ECO_DIR)/$(1)/$(2)/3_shift.odb,$(ECO_DIR)/$(1)/$(2)/4_final.odb $(ECO_DIR)/$(1)/$(2)/4_final.def $(ECO_DIR)/$(1)/$(2)/4_final.v))
 
+# The start is brought up to date before its scan structure is recorded. It
+# is no prerequisite by date, since the record's stamp follows its content.
+$(ECO_DIR)/$(1)/$(2)/scan_record.tcl: | $(ECO_START_$(1)_$(2)).odb
+
 # The final stage's stamp stands for the database as the next change's start
 $(ECO_DIR)/$(1)/$(2)/stamps/4_final.sha: $(ECO_DIR)/$(1)/$(2)/4_final.odb
 	$$(call stamp,$(ECO_DIR)/$(1)/$(2)/stamps/final.sha,$(1) $(2))
