@@ -11,7 +11,10 @@ eco-report`` at ``85cdba2`` (change reports and the flow's final report on
 extracted parasitics), ``make eco-equiv`` and ``make eco-checks-eco_a`` and
 ``eco-checks-eco_ab``. From ``85cdba2`` on, a port that a change starts to
 use takes an input buffer beside its pin, because the cluster's sign-off
-found ``spare_in`` feeding the new entry register directly.
+found ``spare_in`` feeding the new entry register directly. From ``73d6715``
+on, the shift-mode stage also judges the data inputs of the change's new
+flops (section 3); the ECO A+B column is from that commit, and the other two
+came out the same.
 
 1 Results
 =========
@@ -23,14 +26,15 @@ below. Slacks are the flow's final report at SS with SS and FF loaded.
 Figure                     ECO A, cluster    ECO A, top        ECO A+B, top
 ========================== ================= ================= =================
 start                      base cluster      base top          ECO A top
-added, removed             100, 11           315, 76           33, 0
-resized, moved             1, 0              65, 21            0, 0
-changed against budget     112 of 350        475 of 231        33 of 231
-nets rerouted or new       285               773               76
+added, removed             100, 11           315, 76           81, 0
+resized, moved             1, 0              65, 21            14, 6
+changed against budget     112 of 350        475 of 231        99 of 231
+nets rerouted or new       285               773               166
 input ports buffered       4 (``spare_in``)  1 (``sph_data``)  1 (``s_axi_wdata``)
 setup / hold before repair -16.7 / -3.9 ps   -665.3 / -14.8    +21.4 / +12.6
-setup / hold final         +21.24 / +5.12    +21.56 / +12.51   +21.40 / +12.58
-shift-mode chain hold      +5.12 ps          +17.45 ps         +17.45 ps
+setup / hold final         +21.24 / +5.12    +21.56 / +12.51   +10.04 / +12.58
+shift-mode hold, new flops +4.98 ps          +10.43 ps         -32.51, repaired
+                                                               to +16.96 ps
 new flops, chains          24, 4 chains      25, 16 chains     6, 16 chains
 router DRC                 0                 0                 0
 equivalence with RTL       proved            proved            proved
@@ -77,7 +81,22 @@ mask bits must cross 570 um to the four clusters' ``spare_in`` pins, which
 took about 50 repeaters in every attempt. A hand-written gate patch that
 gates the register inputs instead of resynthesizing them is the next step.
 
-3 Own Checks
+3 Shift-Mode Hold of ECO B
+==========================
+
+With only the chains judged in shift mode, the ECO A+B top passed the
+flow's own checks, but flat timing read -46.2 ps of shift-mode hold at SS
+and -35.6 ps at FF from ``s_axi_wdata[7]`` into the new write data flop
+``u_regs.write_byte0[7]``. In shift mode the register block's clock comes
+through the divider's output cell, 124 ps after the mean arrival at the port
+registers from which the input budget counts. The shift stage now keeps the
+new flops' data inputs in its check, which read -32.5 ps there and repaired
+it to +17.0 ps. That repair call also ran the design repair, which put 44
+buffers on long nets in shift mode beside the 4 hold buffers, so ECO B now
+changes 99 cells instead of 33, within its budget. Leaving the design repair
+out of that stage would save them and is not yet done.
+
+4 Own Checks
 ============
 
 The base's own checks ran on the final databases of each revision with ``make
@@ -86,10 +105,51 @@ the README's status table. Scan shift flushes every chain at its new length,
 and the four-state run shows the divider row of the base
 (``four_state_top_clock``) and nothing else.
 
-4 Not Run
+5 Not Run
 =========
 
-The whole sign-off of each revision, and the sign-off's frozen and goal checks
-beyond the ECO A top's, were not run by these scripts. They are run by ``make
-signoff``. The scan flush uses the simulator's functional cell models and does
-not check shift timing, which the flat timing check covers.
+The whole sign-off ran for the ECO A cluster (SIGNOFF PASS, 36 minutes, 31.7
+GB over its process tree, 10 jobs) and for the ECO A+B top (section 6). The
+ECO A top's whole sign-off was not run; its frozen and goal checks ran alone on
+the layout of ``1246cf8`` (``--only frozen,goals``: frozen passed, the goal
+failed at 420 changed cells and is listed). The scan flush uses the simulator's functional cell models
+and does not check shift timing, which the flat timing check covers.
+
+6 Report Excerpts
+=================
+
+The change report of the ECO A top (``make eco-report-eco_a-top``, which
+fails over the budget):
+
+::
+
+    cells at the start              46275
+    added                             315
+    removed                            76
+    resized                            65
+    moved                              21
+    changed in all                    475
+    budget (0.5%)                     231
+    nets rerouted or new              773
+    FAIL  475 cells changed, over the budget of 231
+
+Flat timing and the own IR check of ECO A (``make eco-checks-eco_a``):
+
+::
+
+    PASS  flat_setup_SS_func    setup WNS 3.6 ps, TNS 0.0 ps (SS func)
+    PASS  flat_hold_SS_func     hold WNS 12.3 ps (SS func)
+    PASS  flat_hold_FF_func     hold WNS 8.0 ps (FF func)
+    PASS  flat_hold_FF_shift    hold WNS 5.1 ps (FF shift)
+    PASS  ir_top_VDD            1.47% (10.3 mV of 0.70 V) at TT, at most 2.0%
+    PASS  ir_sum_VSS            2.02% at the top and in a cluster together, at most 3.0%
+
+The ECO A cluster's whole sign-off (``make signoff-eco_a-cluster``):
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS cdu_cluster-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
