@@ -109,7 +109,7 @@ and the four-state run shows the divider row of the base
 =========
 
 The whole sign-off ran for the ECO A cluster (SIGNOFF PASS, 36 minutes, 31.7
-GB over its process tree, 10 jobs) and for the ECO A+B top (section 6). The
+GB over its process tree, 10 jobs) and for the ECO A+B top (section 7). The
 ECO A top's whole sign-off was not run; its frozen and goal checks ran alone on
 the layout of ``1246cf8`` (``--only frozen,goals``: frozen passed, the goal
 failed at 420 changed cells and is listed). The scan flush uses the simulator's functional cell models
@@ -153,3 +153,35 @@ The ECO A cluster's whole sign-off (``make signoff-eco_a-cluster``):
     PASS  ir           2 of 2 items passed
     PASS  goals        1 of 1 items passed
     SIGNOFF PASS cdu_cluster-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+7 ECO A+B Top Sign-Off
+======================
+
+The whole sign-off of the ECO A+B top (``make signoff-eco_ab-top`` at
+``73d6715``, 148 minutes, peak 35.5 GB over its process tree, 21 GB of it in
+the sign-off command's own process, 12 jobs) passed 29 checks and failed
+``ir`` alone:
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  goals        3 of 3 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.7101 % (at most 2), 26 mV at u_cluster0 (95.994, 101.577)
+            fail drop/VSS: 3.62 % (at most 2), 25.3 mV at u_cluster0 (95.994, 101.193)
+    SIGNOFF FAIL cdu-eco_ab (not signed off): 29 passed; failed: ir
+
+The drop peaks at the node in the cluster's centre where the check takes the
+cluster's whole current, as at the base top (row ``cdu:ir``). The base's row
+does not cover the run name ``cdu-eco_ab``, so the item printed as failed;
+the rows ``cdu-eco_a:ir`` and ``cdu-eco_ab:ir`` are listed now. The summed
+drop check of the revision (``flow/check_ir_sum.py`` on the ECO A cluster's
+and this run's reports) reads 4.10% VDD and 4.12% VSS, open under its tool
+row. Other figures: setup +12.6 ps at SS func (TT +117.2, FF +177.5), TNS 0;
+hold +33.6 ps at SS, +7.5 ps FF func, +7.4 ps FF shift; 433.5 mW; port skew
+10.6 ps, clock skew 35.8 ps, clock slew 38.6 ps; mutants 27 of 30 and 19 of
+20 and coverage 99.5% of lines and 98.3% of branches on the patched RTL;
+DRC 0; 46,575 placed cells; 101 changed cells in the frozen check's count.
+
