@@ -266,3 +266,34 @@ $(foreach layout,$(ECO_LAYOUTS),$(eval $(call eco_signoff_rules,$(word 1,$(subst
 eco-signoff-inputs: $(ECO_SIGNOFF_INPUTS_cluster) \
     $(call ECO_SIGNOFF_INPUTS_top,eco_a) $(call ECO_SIGNOFF_INPUTS_top,eco_ab) \
     $(ECO_CLUSTER_VIEWS)/cdu_cluster_TT.lib
+
+# ------------------------------------------------------------------------------
+# Pictures of the changes
+# ------------------------------------------------------------------------------
+
+# The final layout with each added, resized or moved cell labelled. The
+# picture takes its own copy of the change report, which is complete when it
+# exists (the report is written at the end, whatever its verdict), so that a
+# change over its budget still gets its picture.
+define eco_picture_rules
+$(ECO_DIR)/$(1)/$(2)/layout_$(1)_$(2).png: $(ECO_DIR)/$(1)/$(2)/4_final.def flow/eco_report.py \
+        flow/eco_picture.tcl $(if $(filter top,$(2)),$(ECO_CLUSTER_VIEWS)/cdu_cluster.lef)
+	rm -f $(ECO_DIR)/$(1)/$(2)/reports/picture_change.txt
+	flow/eco_report.py --start $(ECO_START_$(1)_$(2)).def --final $$< --frozen build/$(2)/6_final.def \
+	    --name $(1)_$(2) --share $(ECO_SHARE) \
+	    --report $(ECO_DIR)/$(1)/$(2)/reports/picture_change.txt > /dev/null || true
+	test -s $(ECO_DIR)/$(1)/$(2)/reports/picture_change.txt
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$$< PNG=$$@ \
+	    CHANGE=$(ECO_DIR)/$(1)/$(2)/reports/picture_change.txt \
+	    $(if $(filter top,$(2)),CLUSTER_LEF=$(ECO_CLUSTER_VIEWS)/cdu_cluster.lef) \
+	    $(OPENROAD) flow/eco_picture.tcl > $(ECO_DIR)/$(1)/$(2)/logs/picture.log 2>&1 \
+	    || { tail -n 30 $(ECO_DIR)/$(1)/$(2)/logs/picture.log; exit 1; }
+
+doc/layout_$(1)_$(2).png: $(ECO_DIR)/$(1)/$(2)/layout_$(1)_$(2).png
+	convert $$< -resize 800x -colors 32 PNG8:$$@
+endef
+
+$(foreach layout,$(ECO_LAYOUTS),$(eval $(call eco_picture_rules,$(word 1,$(subst :, ,$(layout))),$(word 2,$(subst :, ,$(layout))))))
+
+.PHONY: eco-pictures
+eco-pictures: $(foreach layout,$(ECO_LAYOUTS),doc/layout_$(subst :,_,$(layout)).png)
