@@ -76,8 +76,14 @@ handoff_files = \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER_$(1)_$(level))/abstract/$(DESIGN_$(level))_$(corner).lib)) \
     $(foreach level,cluster top,$(SDC_FUNC_$(level)) $(SDC_SHIFT_$(level)))
 
+# A folder is written once its views have passed the corner check below
+HANDOFF_VIEW_CHECKS_base   := base_cluster base_top
+HANDOFF_VIEW_CHECKS_eco_a  := eco_a_cluster eco_a_top
+HANDOFF_VIEW_CHECKS_eco_ab := eco_a_cluster eco_ab_top
+
 define handoff_folder_rules
-$(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) flow/handoff.sh
+$(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) flow/handoff.sh \
+        $(foreach folder,$(HANDOFF_VIEW_CHECKS_$(1)),$(BUILD)/checks/views/$(folder).passed)
 	flow/handoff.sh $(HANDOFF_DIR)/$(1) $(1) \
 	    $(foreach level,cluster top,$(DESIGN_$(level))=$(HANDOFF_FOLDER_$(1)_$(level)):$(HANDOFF_STAGE_$(1)):$(SDC_FUNC_$(level)):$(SDC_SHIFT_$(level)))
 
@@ -89,3 +95,41 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_folder_rules,$(rev
 
 .PHONY: handoff
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+
+# ------------------------------------------------------------------------------
+# Timing views in corner order
+# ------------------------------------------------------------------------------
+
+# Each level's views of each revision (the cluster's also feed the top's
+# flow): every arc at every corner, and each clock-to-output delay least at
+# FF and greatest at SS, so that no view took another corner's delays
+VIEW_FOLDERS := base_cluster base_top eco_a_cluster eco_a_top eco_ab_top
+
+define check_views_rules
+$(BUILD)/checks/views/$(1).passed: \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER_$(1))/abstract/$(DESIGN_$(lastword $(subst _, ,$(1))))_$(corner).lib) \
+        flow/check_views.py
+	rm -f $$@
+	mkdir -p $$(@D)
+	flow/check_views.py --name $(1) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--$(shell echo $(corner) | tr A-Z a-z) $(HANDOFF_FOLDER_$(1))/abstract/$(DESIGN_$(lastword $(subst _, ,$(1))))_$(corner).lib) \
+	    > $(BUILD)/checks/views/$(1).log 2>&1 || { cat $(BUILD)/checks/views/$(1).log; exit 1; }
+	tail -n 2 $(BUILD)/checks/views/$(1).log
+	touch $$@
+endef
+
+$(foreach folder,$(VIEW_FOLDERS),$(eval $(call check_views_rules,$(folder))))
+
+# The check fails on a fast view that holds the slow delays
+.PHONY: check-views check-views-selftest
+check-views-selftest: $(foreach corner,SS TT,build/cluster/abstract/cdu_cluster_$(corner).lib) flow/check_views.py
+	mkdir -p $(BUILD)/checks/views
+	if flow/check_views.py --name swapped --ss build/cluster/abstract/cdu_cluster_SS.lib \
+	        --tt build/cluster/abstract/cdu_cluster_TT.lib --ff build/cluster/abstract/cdu_cluster_SS.lib \
+	        > $(BUILD)/checks/views/swapped.log 2>&1; then \
+	    echo "FAIL check_views passed a fast view that holds the slow delays"; exit 1; \
+	fi
+	grep -q '^swapped: FAIL$$' $(BUILD)/checks/views/swapped.log
+	echo "check_views failed on a fast view that holds the slow delays, as it must"
+
+check-views: check-views-selftest $(foreach folder,$(VIEW_FOLDERS),$(BUILD)/checks/views/$(folder).passed)
