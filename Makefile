@@ -334,7 +334,7 @@ CI_STEPS        := model-check lint function-top function-cluster \
                    early-cluster early-top equiv-cluster equiv-top \
                    check-layout check-slack checks-final-netlists \
                    checks-final-shift checks-final-timing checks-final-ir \
-                   eco-lint eco-bench
+                   eco-lint eco-bench views-cluster
 CI_THREADS      := LAYOUT_THREADS=5 THREADS=5
 CI_ARGS_function-top     := SIGNOFF_JOBS=6
 CI_ARGS_function-cluster := SIGNOFF_JOBS=4
@@ -352,6 +352,7 @@ $(CI_DIR)/checks-final-netlists.result: $(CI_DIR)/final-top.result
 $(CI_DIR)/checks-final-shift.result:    $(CI_DIR)/checks-final-netlists.result
 $(CI_DIR)/checks-final-timing.result:   $(CI_DIR)/final-top.result
 $(CI_DIR)/checks-final-ir.result:       $(CI_DIR)/final-top.result
+$(CI_DIR)/views-cluster.result:         $(CI_DIR)/abstract-cluster.result
 
 $(CI_DIR)/%.result:
 	start=$$(date +%s); \

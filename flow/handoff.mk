@@ -121,7 +121,7 @@ endef
 $(foreach folder,$(VIEW_FOLDERS),$(eval $(call check_views_rules,$(folder))))
 
 # The check fails on a fast view that holds the slow delays
-.PHONY: check-views check-views-selftest
+.PHONY: check-views check-views-selftest views-cluster
 check-views-selftest: $(foreach corner,SS TT,build/cluster/abstract/cdu_cluster_$(corner).lib) flow/check_views.py
 	mkdir -p $(BUILD)/checks/views
 	if flow/check_views.py --name swapped --ss build/cluster/abstract/cdu_cluster_SS.lib \
@@ -133,3 +133,6 @@ check-views-selftest: $(foreach corner,SS TT,build/cluster/abstract/cdu_cluster_
 	echo "check_views failed on a fast view that holds the slow delays, as it must"
 
 check-views: check-views-selftest $(foreach folder,$(VIEW_FOLDERS),$(BUILD)/checks/views/$(folder).passed)
+
+# The base cluster's views, which CI builds
+views-cluster: check-views-selftest $(BUILD)/checks/views/base_cluster.passed
