@@ -185,3 +185,25 @@ hold +33.6 ps at SS, +7.5 ps FF func, +7.4 ps FF shift; 433.5 mW; port skew
 20 and coverage 99.5% of lines and 98.3% of branches on the patched RTL;
 DRC 0; 46,575 placed cells; 101 changed cells in the frozen check's count.
 
+
+8 Timing Views and Pictures
+===========================
+
+A view written with several corners loaded takes the slow corner's delays
+into the fast view and hides hold misses at the level above. The flow writes
+each corner's view in a session of its own, from constraints without
+driving cells (``flow/abstract.tcl``). ``make check-views`` (from
+``934e6fd``) reads the SS, TT and FF views of each level of each revision
+and fails unless every arc stands at every corner and every clock-to-output
+delay table's least entry is least at FF and greatest at SS. On the
+databases of this record all five view sets passed: 280 tables in order for
+each cluster (base and ECO A, 580 and 588 arcs) and 1,524 for each top
+(base, ECO A, ECO A+B; 1,830 to 1,832 arcs). Its failing case, a fast view
+that holds the slow delays, fails with 1,524 tables out of order at the
+top. The first clock-to-output arc of the base cluster's views reads 535 ps
+at SS, 374 at TT and 283 at FF. The hand-off folders wait for the check.
+
+``make eco-pictures`` draws each change's final layout with its added,
+resized and moved cells labelled (``doc/layout_eco_a_cluster.png``,
+``doc/layout_eco_a_top.png``, ``doc/layout_eco_ab_top.png``; 101, 401 and
+101 cells, the removed cells not drawn).
