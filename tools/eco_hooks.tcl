@@ -36,3 +36,16 @@ proc eco_repair_routed {rules setup_margin hold_margin} {
         -extract_args $extract \
         -route_args   $route
 }
+
+# Hold repair alone, for the shift-mode stage: the chains' and new flops'
+# hold is all that stage judges. Design repair there had buffered 35 nets of
+# the base that no sign-off limit asked for (ECO B, 42 buffers).
+proc eco_repair_hold_routed {rules hold_margin} {
+    repair_routed_timing \
+        -rounds       4 \
+        -skip_design \
+        -hold_margin  $hold_margin \
+        -hold_args    $::hold_repair_options \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args   [list -droute_time_limit 1800]
+}
