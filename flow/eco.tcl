@@ -601,7 +601,7 @@ if {$stage eq "shift"} {
     set hold [sta::worst_slack -min]
     puts [format "eco: chain and new flop hold %.2f ps" $hold]
     if {$hold < 0} {
-        eco_repair_routed $platform/rcx_patterns.rules 0 [expr {$level eq "top" ? 10 : 5}]
+        eco_repair_hold_routed $platform/rcx_patterns.rules [expr {$level eq "top" ? 10 : 5}]
         extract_for_timing $platform/rcx_patterns.rules
     }
     report_worst_slack -min
