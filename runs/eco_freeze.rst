@@ -206,4 +206,5 @@ at SS, 374 at TT and 283 at FF. The hand-off folders wait for the check.
 ``make eco-pictures`` draws each change's final layout with its added,
 resized and moved cells labelled (``doc/layout_eco_a_cluster.png``,
 ``doc/layout_eco_a_top.png``, ``doc/layout_eco_ab_top.png``; 101, 401 and
-101 cells, the removed cells not drawn).
+37 cells, the removed cells not drawn; the ECO A+B picture is from
+``068067f``, section 3).
