@@ -13,8 +13,9 @@ extracted parasitics), ``make eco-equiv`` and ``make eco-checks-eco_a`` and
 use takes an input buffer beside its pin, because the cluster's sign-off
 found ``spare_in`` feeding the new entry register directly. From ``73d6715``
 on, the shift-mode stage also judges the data inputs of the change's new
-flops (section 3); the ECO A+B column is from that commit, and the other two
-came out the same.
+flops, and from ``068067f`` on it repairs hold alone (section 3); the ECO A+B
+column is from ``068067f`` (``make eco-layout eco-report eco-equiv`` and
+``eco-checks-eco_ab``), and the other two came out byte-identical.
 
 1 Results
 =========
@@ -26,15 +27,15 @@ below. Slacks are the flow's final report at SS with SS and FF loaded.
 Figure                     ECO A, cluster    ECO A, top        ECO A+B, top
 ========================== ================= ================= =================
 start                      base cluster      base top          ECO A top
-added, removed             100, 11           315, 76           81, 0
-resized, moved             1, 0              65, 21            14, 6
-changed against budget     112 of 350        475 of 231        99 of 231
-nets rerouted or new       285               773               166
+added, removed             100, 11           315, 76           37, 0
+resized, moved             1, 0              65, 21            0, 0
+changed against budget     112 of 350        475 of 231        37 of 231
+nets rerouted or new       285               773               80
 input ports buffered       4 (``spare_in``)  1 (``sph_data``)  1 (``s_axi_wdata``)
 setup / hold before repair -16.7 / -3.9 ps   -665.3 / -14.8    +21.4 / +12.6
-setup / hold final         +21.24 / +5.12    +21.56 / +12.51   +10.04 / +12.58
+setup / hold final         +21.24 / +5.12    +21.56 / +12.51   +21.40 / +12.58
 shift-mode hold, new flops +4.98 ps          +10.43 ps         -32.51, repaired
-                                                               to +16.96 ps
+                                                               to +16.76 ps
 new flops, chains          24, 4 chains      25, 16 chains     6, 16 chains
 router DRC                 0                 0                 0
 equivalence with RTL       proved            proved            proved
@@ -91,10 +92,23 @@ and -35.6 ps at FF from ``s_axi_wdata[7]`` into the new write data flop
 through the divider's output cell, 124 ps after the mean arrival at the port
 registers from which the input budget counts. The shift stage now keeps the
 new flops' data inputs in its check, which read -32.5 ps there and repaired
-it to +17.0 ps. That repair call also ran the design repair, which put 44
-buffers on long nets in shift mode beside the 4 hold buffers, so ECO B now
-changes 99 cells instead of 33, within its budget. Leaving the design repair
-out of that stage would save them and is not yet done.
+it to +17.0 ps (``73d6715``). That repair call also ran the design repair,
+which put 42 buffers on 35 long nets of the base and resized 18 cells, beside
+the 3 hold buffers, so ECO B changed 99 cells. The router's own limits count
+pins at a limit as well as over it, which the base's sign-off electrical
+check passes. From ``068067f`` the shift stage repairs hold alone: 4 hold
+buffers and one of them resized took the write data flop from -32.5 to
++16.8 ps, and ECO B now changes 37 cells (37 added, nothing removed,
+resized or moved; 80 nets rerouted or new), all in the register block's
+channel to the north (``doc/layout_eco_ab_top.png``). The flow's final setup
+slack rose from +10.04 to +21.40 ps with hold unchanged at +12.58 ps. The
+ECO A layouts of both levels came out byte-identical (DEF, netlist and
+SPEF), since their shift stages met hold without repair. Flat timing of the
+new ECO A+B (``make eco-checks-eco_ab``): setup +2.0 ps SS func, TNS 0;
+hold +14.2 SS func, +10.8 SS shift, +7.5 FF func, +5.1 FF shift; scan shift,
+four-state, clocks, size (46,531 top cells) and own IR (top 1.47% VDD,
+1.45% VSS; sum 1.89% and 2.02%) passed; equivalence with the patched RTL
+proved.
 
 4 Own Checks
 ============
