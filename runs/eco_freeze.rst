@@ -123,10 +123,9 @@ and the four-state run shows the divider row of the base
 =========
 
 The whole sign-off ran for the ECO A cluster (SIGNOFF PASS, 36 minutes, 31.7
-GB over its process tree, 10 jobs) and for the ECO A+B top (section 7). The
-ECO A top's whole sign-off was not run; its frozen and goal checks ran alone on
-the layout of ``1246cf8`` (``--only frozen,goals``: frozen passed, the goal
-failed at 420 changed cells and is listed). The scan flush uses the simulator's functional cell models
+GB over its process tree, 10 jobs), for the ECO A+B top (sections 7 and 10)
+and for the ECO A top (section 9). ``make signoff`` as one command over all
+three revisions was not run (row ``make_signoff_hours``). The scan flush uses the simulator's functional cell models
 and does not check shift timing, which the flat timing check covers.
 
 6 Report Excerpts
@@ -222,3 +221,40 @@ resized and moved cells labelled (``doc/layout_eco_a_cluster.png``,
 ``doc/layout_eco_a_top.png``, ``doc/layout_eco_ab_top.png``; 101, 401 and
 37 cells, the removed cells not drawn; the ECO A+B picture is from
 ``068067f``, section 3).
+
+9 ECO A Top Sign-Off
+====================
+
+The whole sign-off of the ECO A top (``make signoff-eco_a-top`` at
+``4a4dc95``, on the layout of ``85cdba2``, which the later commits rebuild
+byte-identical; 150 minutes, peak 33.2 GB over its process tree, 11 jobs)
+passed 28 checks and left two open, both listed:
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.7101 % (at most 2), 26 mV at u_cluster0 (95.994, 101.577) [open: tool: ...]
+            fail drop/VSS: 3.62 % (at most 2), 25.3 mV at u_cluster0 (95.994, 101.193) [open: tool: ...]
+    OPEN  goals        2 of 3 items passed
+            fail eco_cells_changed: 477 (at most 231) [open: ...]
+    SIGNOFF OPEN cdu-eco_a (not signed off): 28 passed; open: ir, goals
+
+Setup +25.5 ps at SS func (TT +133.2, FF +187.6), from ``sph_data[81]`` to
+the new kill register ``u_dispatcher.pose_kill[0]``; TNS 0. Hold +33.6 ps
+at SS func, +7.4 ps FF func and +8.2 ps FF shift (the new kill register's
+input again). 433.5 mW at TT on the workload; port register skew 10.5 ps,
+clock skew 36.2 ps, clock slew 38.6 ps; mutants 27 of 30 and 19 of 20 and
+coverage 99.5% of lines and 98.3% of branches on the patched RTL; DRC 0,
+routing clean on 48,176 nets; 46,494 placed cells. The sign-off counts 477
+changed cells (315 added, 76 removed, 65 resized, 21 moved; its count of
+rerouted nets is 808), two more than the change report's 475, and the goal
+stays open under ``cdu-eco_a:goals:eco_cells_changed``. The drop is the
+same figure at the same node as at the base and ECO A+B tops, under its
+tool row, retried here with the sign-off command 1.6d. The summed drop check
+of the revision (``make check-ir-signoff IR_SUM_CLUSTER=cdu_cluster-eco_a
+IR_SUM_TOP=cdu-eco_a``) reads 4.10% VDD and 4.12% VSS, open under its tool
+row.

@@ -13,6 +13,21 @@ cdu,setup_slack_ns,0.038342
 cdu,synth_cells,24761
 cdu,timed_endpoints,24742
 cdu,wire_length_um,848868
+cdu-eco_a,bench_hot_visits_per_cycle,12.065
+cdu-eco_a,cell_area_um2,6472.16
+cdu-eco_a,core_area_um2,287444
+cdu-eco_a,die_area_um2,289947
+cdu-eco_a,eco_cells_changed,477
+cdu-eco_a,excepted_endpoints,6907
+cdu-eco_a,exceptions,8
+cdu-eco_a,hold_slack_ns,0.007413
+cdu-eco_a,max_delays_ns,4.909
+cdu-eco_a,period_ns,0.909
+cdu-eco_a,power_mw,433.45
+cdu-eco_a,setup_slack_ns,0.025462
+cdu-eco_a,synth_cells,24792
+cdu-eco_a,timed_endpoints,24849
+cdu-eco_a,wire_length_um,854503
 cdu-eco_ab,bench_hot_visits_per_cycle,12.065
 cdu-eco_ab,cell_area_um2,6480.3
 cdu-eco_ab,core_area_um2,287444
