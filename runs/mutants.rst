@@ -172,7 +172,11 @@ the address output of an idle context, which the crossbar and the miss port
 read only with its request. The wrapper ``tests/mutants/lane_reset.sv`` holds
 every reset for at least 8 cycles (``reset_length.sv``) and passes addresses
 and the result word only with their request or valid. On this wrapper the
-checker gave no answer in any of the four runs listed below.
+checker gave no answer in any of the five runs listed below. The fifth ran
+on one thread, since one thread had proved the changed cluster where four
+gave no answer; it found no relation between the registers in its hour
+(``PROOF_THREADS=1 PROOF_WALL=3600 tools/mutant_proofs.sh DIR 0``) and found
+no run that tells the designs apart either.
 
 ===================================================== ============ ==============
 Run on ``lane_reset``                                 Time         End
@@ -181,6 +185,7 @@ from a reset, power-up values chosen by synthesis     32 min       stopped
 mutant's power-ups as the frozen RTL's, same netlist  15 min       budget spent
 mutant's power-ups as the frozen RTL's, none chosen   25 min       budget spent
 from a reset, unreset registers set after it          8 min        budget spent
+the third form again on one thread (``e21f8e2``)      54 min       budget spent
 ===================================================== ============ ==============
 
 The flag takes an idle context once during the reset, which leaves that
