@@ -258,3 +258,34 @@ tool row, retried here with the sign-off command 1.6d. The summed drop check
 of the revision (``make check-ir-signoff IR_SUM_CLUSTER=cdu_cluster-eco_a
 IR_SUM_TOP=cdu-eco_a``) reads 4.10% VDD and 4.12% VSS, open under its tool
 row.
+
+10 ECO A+B Top Sign-Off on the Hold-Only Shift Stage
+====================================================
+
+The whole sign-off of the ECO A+B top was run again on the layout of
+``068067f`` (37 changed cells, section 3), with ``make signoff-eco_ab-top``
+at that commit (150 minutes, peak 34.3 GB over its process tree, 11 jobs),
+and passed 29 checks with ``ir`` open under its tool row:
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  goals        3 of 3 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.7101 % (at most 2), 26 mV at u_cluster0 (95.994, 101.577) [open: tool: ...]
+            fail drop/VSS: 3.62 % (at most 2), 25.3 mV at u_cluster0 (95.994, 101.193) [open: tool: ...]
+    SIGNOFF OPEN cdu-eco_ab (not signed off): 29 passed; open: ir
+
+Setup +25.3 ps at SS func (TT +134.7, FF +188.0), TNS 0, from
+``sph_data[81]`` to ``u_dispatcher.pose_kill[0]``, where the run of section 7
+read +12.6 ps; hold +33.6 ps at SS, +7.9 ps FF func, +7.4 ps FF shift;
+433.5 mW; port register skew 10.6 ps, clock skew 35.9 ps, clock slew 38.6
+ps; mutants 27 of 30 and 19 of 20, coverage 99.5% of lines and 98.3% of
+branches; DRC 0; 46,531 placed cells; 37 changed cells in the sign-off's
+count (37 added, 80 nets rerouted), the same as the change report. The
+summed drop check of the revision reads 4.10% VDD and 4.12% VSS, open under
+its tool row. The run of section 7 stands for the layout of ``73d6715``,
+which this one replaces.

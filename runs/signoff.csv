@@ -29,20 +29,20 @@ cdu-eco_a,synth_cells,24792
 cdu-eco_a,timed_endpoints,24849
 cdu-eco_a,wire_length_um,854503
 cdu-eco_ab,bench_hot_visits_per_cycle,12.065
-cdu-eco_ab,cell_area_um2,6480.3
+cdu-eco_ab,cell_area_um2,6476.89
 cdu-eco_ab,core_area_um2,287444
 cdu-eco_ab,die_area_um2,289947
-cdu-eco_ab,eco_cells_changed,101
+cdu-eco_ab,eco_cells_changed,37
 cdu-eco_ab,excepted_endpoints,6913
 cdu-eco_ab,exceptions,8
-cdu-eco_ab,hold_slack_ns,0.007419
+cdu-eco_ab,hold_slack_ns,0.00742
 cdu-eco_ab,max_delays_ns,4.909
 cdu-eco_ab,period_ns,0.909
-cdu-eco_ab,power_mw,433.469
-cdu-eco_ab,setup_slack_ns,0.012591
+cdu-eco_ab,power_mw,433.462
+cdu-eco_ab,setup_slack_ns,0.025281
 cdu-eco_ab,synth_cells,24874
 cdu-eco_ab,timed_endpoints,24867
-cdu-eco_ab,wire_length_um,856147
+cdu-eco_ab,wire_length_um,856123
 cdu_cluster,bench_hot_visits_per_cycle,12.065
 cdu_cluster,cell_area_um2,13331.4
 cdu_cluster,core_area_um2,27042.7
