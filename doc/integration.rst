@@ -380,7 +380,7 @@ changes and their cell budgets.
 
 On the freeze database, ECO A changed 112 cells of a cluster against a budget
 of 350 and 475 cells of the top against 231, which is over the top's budget,
-and ECO B changed 99 cells of the top. All three netlists were proved
+and ECO B changed 37 cells of the top. All three netlists were proved
 equivalent to their changed RTL, and flat timing of each revision met setup
 and hold at SS and FF in both modes (run record "Late Changes on the Netlist
 Freeze"). The README
