@@ -262,10 +262,15 @@ signoff: final-cluster abstract-cluster final-top eco-signoff-inputs
 	    fi; \
 	done; \
 	wait $$own || status=1; \
+	if $(MAKE) --no-print-directory handoff check-handoff > $(BUILD)/signoff-check-handoff.log 2>&1; then \
+	    echo "check-handoff: passed" > $(BUILD)/signoff-handoff.verdict; \
+	else \
+	    echo "check-handoff: failed" > $(BUILD)/signoff-handoff.verdict; status=1; \
+	fi; \
 	cat $(BUILD)/signoff-cdu_cluster.verdict $(BUILD)/signoff-cdu.verdict \
 	    $(BUILD)/signoff-eco_a-cluster.verdict $(BUILD)/signoff-eco_a-top.verdict \
 	    $(BUILD)/signoff-eco_ab-top.verdict $(BUILD)/signoff-own.verdict \
-	    $(BUILD)/signoff-ir.verdict > $(BUILD)/signoff-verdicts.txt; \
+	    $(BUILD)/signoff-ir.verdict $(BUILD)/signoff-handoff.verdict > $(BUILD)/signoff-verdicts.txt; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the layouts" >> $(BUILD)/signoff-verdicts.txt; \
 	cat $(BUILD)/signoff-verdicts.txt; \
 	test $$status -eq 0

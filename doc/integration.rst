@@ -70,7 +70,13 @@ The memories have a typical timing view only, which every corner reads with a
 written in a session of its own corner, from the func constraints without
 their driving cells, and leaves out path exceptions given with ``-through`` or
 ``-to``, so it can be tighter than the block. Each folder holds a manifest with
-the checksum of every file and the commit it was built from. The memories have
+the checksum of every file and the commit it was built from. ``make
+check-handoff`` compares each folder with the checksums that the sign-off
+runs of its revision recorded for the files they read. The GDS of both
+levels, the cluster's LEF and Liberty views and the SDC files must be the
+files that were signed off, so the top was timed against exactly the
+cluster views that are handed off. The netlists, the SPEF and the top's own
+views are not read by a sign-off run and are listed as such. The memories have
 no layout, so the GDS holds their outlines as empty cells, and the chip merges
 the memories' own layouts.
 

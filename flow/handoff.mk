@@ -136,3 +136,59 @@ check-views: check-views-selftest $(foreach folder,$(VIEW_FOLDERS),$(BUILD)/chec
 
 # The base cluster's views, which CI builds
 views-cluster: check-views-selftest $(BUILD)/checks/views/base_cluster.passed
+
+# ------------------------------------------------------------------------------
+# Hand-off against the sign-off runs
+# ------------------------------------------------------------------------------
+
+# Each hand-off file is the build file that the level's sign-off read, with
+# the checksum in its report. The top's report also covers the cluster's GDS,
+# LEF and Liberty, so the top was timed against the views handed off.
+HANDOFF_REPORT_base_cluster  := $(BUILD)/signoff/cdu_cluster/report.json
+HANDOFF_REPORT_base_top      := $(BUILD)/signoff/cdu/report.json
+HANDOFF_REPORT_eco_a_cluster := $(BUILD)/signoff/cdu_cluster-eco_a/report.json
+HANDOFF_REPORT_eco_a_top     := $(BUILD)/signoff/cdu-eco_a/report.json
+HANDOFF_REPORT_eco_ab_cluster := $(BUILD)/signoff/cdu_cluster-eco_a/report.json
+HANDOFF_REPORT_eco_ab_top    := $(BUILD)/signoff/cdu-eco_ab/report.json
+
+handoff_pairs = \
+    --pair cdu_cluster/cdu_cluster.gds=$(HANDOFF_FOLDER_$(1)_cluster)/$(HANDOFF_STAGE_$(1)).gds:cluster+top \
+    --pair cdu_cluster/cdu_cluster.lef=$(call handoff_cluster_views,$(1))/cdu_cluster.lef:top \
+    $(foreach corner,$(HANDOFF_CORNERS),--pair cdu_cluster/cdu_cluster_$(corner).lib=$(call handoff_cluster_views,$(1))/cdu_cluster_$(corner).lib:top) \
+    --pair cdu_cluster/cdu_cluster_func.sdc=$(SDC_FUNC_cluster):cluster \
+    --pair cdu_cluster/cdu_cluster_shift.sdc=$(SDC_SHIFT_cluster):cluster \
+    --pair cdu/cdu.gds=$(HANDOFF_FOLDER_$(1)_top)/$(HANDOFF_STAGE_$(1)).gds:top \
+    --pair cdu/cdu_func.sdc=$(SDC_FUNC_top):top \
+    --pair cdu/cdu_shift.sdc=$(SDC_SHIFT_top):top \
+    $(foreach level,cdu_cluster cdu,--unread "$(level)/$(level).v:the router's netlist, where the sign-off reads the DEF" \
+        $(foreach corner,$(HANDOFF_CORNERS),--unread "$(level)/$(level)_$(corner).spef:the router's extraction, where the sign-off extracts its own")) \
+    --unread "cdu/cdu.lef:the top's own view, which no level above reads" \
+    $(foreach corner,$(HANDOFF_CORNERS),--unread "cdu/cdu_$(corner).lib:the top's own view, which no level above reads")
+
+define check_handoff_rules
+.PHONY: check-handoff-$(1)
+check-handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST.txt flow/check_handoff.py
+	mkdir -p $(BUILD)/checks/handoff
+	flow/check_handoff.py --folder $(HANDOFF_DIR)/$(1) --name $(1) \
+	    --report cluster=$(HANDOFF_REPORT_$(1)_cluster) --report top=$(HANDOFF_REPORT_$(1)_top) \
+	    $(call handoff_pairs,$(1)) > $(BUILD)/checks/handoff/$(1).log 2>&1 \
+	    || { cat $(BUILD)/checks/handoff/$(1).log; exit 1; }
+	tail -n 2 $(BUILD)/checks/handoff/$(1).log
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call check_handoff_rules,$(revision))))
+
+# The check fails on a folder whose cluster view is not the one the top's
+# sign-off read: the base folder against the ECO A top's report
+.PHONY: check-handoff check-handoff-selftest
+check-handoff-selftest: $(HANDOFF_DIR)/base/MANIFEST.txt flow/check_handoff.py
+	mkdir -p $(BUILD)/checks/handoff
+	if flow/check_handoff.py --folder $(HANDOFF_DIR)/base --name mixed \
+	        --report cluster=$(HANDOFF_REPORT_base_cluster) --report top=$(HANDOFF_REPORT_eco_a_top) \
+	        $(call handoff_pairs,base) > $(BUILD)/checks/handoff/mixed.log 2>&1; then \
+	    echo "FAIL check_handoff passed the base folder against the ECO A top's sign-off"; exit 1; \
+	fi
+	grep -q '^mixed: FAIL cdu_cluster/cdu_cluster_SS.lib: differs' $(BUILD)/checks/handoff/mixed.log
+	echo "check_handoff failed on the base folder against the ECO A top's sign-off, as it must"
+
+check-handoff: check-handoff-selftest $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-$(revision))

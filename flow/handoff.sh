@@ -40,7 +40,7 @@ fi
     echo "revision $revision"
     echo "commit   $commit"
     echo
-    (cd "$output" && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum)
+    (cd "$output" && find . -type f ! -name "MANIFEST.txt*" | sort | xargs sha256sum)
 } > "$output/MANIFEST.txt.new"
 mv "$output/MANIFEST.txt.new" "$output/MANIFEST.txt"
 echo "handoff: $revision in $output, $(($(wc -l < "$output/MANIFEST.txt") - 3)) files"
