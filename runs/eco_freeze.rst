@@ -82,6 +82,18 @@ mask bits must cross 570 um to the four clusters' ``spare_in`` pins, which
 took about 50 repeaters in every attempt. A hand-written gate patch that
 gates the register inputs instead of resynthesizing them is the next step.
 
+The gate patch was counted on the base netlist before being written (an
+estimate, not a run). It keeps the patched RTL's registers, so that the
+bench, the mutants and the equivalence proof stand. The result and skid
+registers are plain flops whose enables are logic, so each of their 64 data
+inputs takes one new gate that selects the killed word. The round robin
+takes about 16 gates that hold the entry and priority registers while the
+killed result has its turn, and the dispatcher about 40 for the head's pose
+and identity, the pop and the mask. With the 25 new flops, about 10 buffers
+on the new selects and the 50 repeaters to the clusters, that is about 210
+cells before repair. It leaves about 20 cells for the repair's resizing and
+moving, where the present patch's repair resized 65 and moved 21.
+
 3 Shift-Mode Hold of ECO B
 ==========================
 
