@@ -170,6 +170,11 @@ bench:
 mutant-proofs:
 	PROOF_THREADS=$(THREADS) tools/mutant_proofs.sh $(BUILD)/mutant_proofs
 
+# Survivor 0 with the open tools, where the equivalence checker gave no answer
+.PHONY: mutant-proof-0
+mutant-proof-0:
+	tests/mutants/prove_survivor_0.sh $(BUILD)/survivor_0 induction relation_bmc bmc bmc_short
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
