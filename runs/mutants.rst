@@ -40,7 +40,7 @@ The table below gives the outcome of every survivor.
 ========= ========================================== ============================================
 Survivor  Mutant                                     Outcome
 ========= ========================================== ============================================
-top 0     lane prefetch flag without its reset       open: proof undecided (section 4.4)
+top 0     lane prefetch flag without its reset       proved with open tools, resets of 8 cycles
 top 1     SEC-DED position limit 39 for 38           proved with the load encoder and ERR_INJECT
 top 11    sphere queue's write_last reset to 1       proved, sphere queue alone
 top 107   hot crossbar mask moves on a load write    proved with lanes idle during load writes
@@ -191,7 +191,91 @@ the third form again on one thread (``e21f8e2``)      54 min       budget spent
 The flag takes an idle context once during the reset, which leaves that
 context's address, level and hit count at 0, and the checker found no
 relation between the registers that covers this. The script keeps the third
-form, so that ``survivor_0`` fails as a listed miss. The survivor stays open.
+form, so that ``survivor_0`` still fails there as a listed miss.
+
+Since the checker gave no answer, the survivor was proved with the open tools
+(Yosys, sby and ABC) instead. ``tests/mutants/prove_survivor_0.sh`` builds the
+lane of ``rtl/`` and the lane of a patched copy, each inside ``lane_reset.sv``
+with ``reset_length.sv``, and joins them in one miter (``lane_pair.ys``,
+``lane_miter.sv``). Both lanes power up in the same unknown state, ``rst_n``
+is low for the first 8 cycles and free after that, and ``test_mode`` is 0.
+Every output that the wrapper passes is asserted equal in every cycle, the
+first included. The stack's latch clock gates are read as clock enables,
+which is exact while ``test_mode`` is 0, with the gate taken from the
+testbench's cell model.
+
+The lanes differ only in idle contexts. The table below gives the relation
+that the proof holds between them from the second cycle on, with the facts
+of the frozen lane that it needs. A context is busy when one of ``hot``,
+``miss`` and ``sleep`` is set, and the stage data are the tester's
+registers, the node words, the stack reads and the results of stage N.
+
+=================================== ============================================
+Registers                           Relation
+=================================== ============================================
+``addr``, ``level``, ``hits``       equal while the stage's context is busy
+stage data                          equal while the stage's context is busy
+``a_child``                         equal while ``a_moved`` is 1
+``head_data``                       equal while ``rs_valid`` is 1
+``prefetch_ready``                  equal, or 1 in the mutant alone in the first
+                                    cycle of a reset while stage N is idle
+every other register                equal, the stacks included
+frozen lane alone                   a visit, an exit or a stack write belongs to
+                                    a busy context, and no sphere is held while
+                                    the reset counter runs
+=================================== ============================================
+
+On the whole pair neither yices nor z3 finished the step of induction in 45
+minutes, so the pair is reduced speculatively. The mutated lane's logic
+reads each register from the frozen lane where the relation holds the two
+equal and its own register elsewhere, while the relation is asserted on the
+mutated lane's own registers. As long as the relation holds, the reduced pair
+runs exactly as the real pair, so the relation and the outputs proved on the
+reduced pair hold for the real one. The tester's arithmetic and the stack
+read of the mutated lane are cut as well. Each takes the frozen lane's result
+when the operands agree and a free input otherwise, which covers the real
+result because both lanes share that RTL (the patch touches only
+``prefetch_ready``).
+
+The runs are listed below, each on one thread. The first four were made on
+the miter while it was built up and ended without an answer. The others are
+those of ``tests/mutants/prove_survivor_0.sh DIR TASK`` on ``29d5e20``.
+``make mutant-proof-0`` runs the induction and the three bounded runs, which
+took 8 min 32 s together.
+
+==================================================== =============== ========== ===========================
+Run                                                  Task            Time       End
+==================================================== =============== ========== ===========================
+ABC PDR, whole pair, outputs only                                    45 min     stopped, frame 19
+k-induction, whole pair with the relation, yices                     45 min     stopped
+the same on z3                                                       45 min     stopped
+reduced pair without the stack read cut                              22 min     stopped
+k-induction of depth 1, reduced pair                 induction       22 s       proved
+reduced pair from reset, 16 cycles                   relation_bmc    6 min 45 s passed
+whole pair from reset, outputs only, 20 cycles       bmc             37 s       passed
+the same with a reset of a single cycle allowed      bmc_short       30 s       counterexample, cycle 12
+k-induction with a reset of a single cycle allowed   induction_short 9 s        step fails, flag relation
+ABC PDR, whole pair, outputs only                    pdr             45 min     stopped, frame 21
+==================================================== =============== ========== ===========================
+
+The runs with a single-cycle reset set ``CYCLES`` of ``reset_length.sv`` to 1
+and must not pass. In the counterexample the lanes take a sphere after the
+first reset, and ``rst_n`` falls for one cycle while the sphere waits in
+``prefetch_raw``. The mutated lane keeps its flag through that reset and
+takes the sphere after it, so at cycle 12 it raises ``sq_req`` and ``hs_req``
+where the frozen lane raises neither. The induction with the same reset fails
+its step on the relation of ``prefetch_ready``, since the flag can then
+differ after the reset has ended.
+
+The proof covers the lane under the wrapper's two rules, and it compares RTL
+with RTL, where the checker's runs compared the synthesized mutant with the
+RTL. The rules come from the specification's minimum reset length and from
+the crossbar, the miss port and the result arbiter, which read an address or
+a result only with its request or valid. Neither is proved here. Both lanes
+power up alike, as in the checker's third form, and that the cut blocks
+compute the same function in both lanes is read from the patch, not checked
+by a tool. ``make mutant-proofs`` still runs the equivalence checker on
+survivor 0 and still reports it as a miss.
 
 5 Bench on the Frozen RTL
 =========================
@@ -206,8 +290,9 @@ cycle 623 in the Verilator run of miss_bank.
 6 Open Points
 =============
 
-Survivor 0 has neither a test nor a proof. The sign-off's mutants check will
-also go on counting survivor 98, since the new checks are bound inside the
+Survivor 0 has no test, and its proof (section 4.4) runs on the open tools
+outside the sign-off, whose mutants check will go on counting it. That check
+will also go on counting survivor 98, since the new checks are bound inside the
 cluster and its bench reads the ports alone. Survivor 1 can only be tested
 once the specification gives the outcome of an odd error whose syndrome lies
 above 38. The proofs of survivors 5 and 107 rest on the top's reset pipeline
