@@ -138,7 +138,8 @@ proof() {
     name=$1
     [[ $1 =~ ^[0-9]+$ ]] && name=survivor_$1
     case $1 in
-        0)   prove 0   lane_reset       rtl/cluster/cdu_lane.sv           8 "test_mode: 0" "$lengths tests/mutants/lane_reset.sv" "" replace ;;
+        # No answer from the checker in five runs; k-induction with open tools
+        0)   tests/mutants/prove_survivor_0.sh "$work/survivor_0_open" induction bmc_short ;;
         1)   prove 1   secded_path      rtl/top/cdu_secded_dec.sv         0 "" tests/mutants/secded_path.sv ;;
         5)   prove 5   cluster_load     rtl/cluster/cdu_cluster.sv        8 "test_mode: 0, scan_en: 0" tests/mutants/cluster_load.sv ;;
         11)  prove 11  cdu_sphere_queue rtl/cluster/cdu_sphere_queue.sv   8 "test_mode: 0" "" LANES=5 ;;
