@@ -190,8 +190,7 @@ the third form again on one thread (``e21f8e2``)      54 min       budget spent
 
 The flag takes an idle context once during the reset, which leaves that
 context's address, level and hit count at 0, and the checker found no
-relation between the registers that covers this. The script keeps the third
-form, so that ``survivor_0`` still fails there as a listed miss.
+relation between the registers that covers this.
 
 Since the checker gave no answer, the survivor was proved with the open tools
 (Yosys, sby and ABC) instead. ``tests/mutants/prove_survivor_0.sh`` builds the
@@ -274,8 +273,10 @@ the crossbar, the miss port and the result arbiter, which read an address or
 a result only with its request or valid. Neither is proved here. Both lanes
 power up alike, as in the checker's third form, and that the cut blocks
 compute the same function in both lanes is read from the patch, not checked
-by a tool. ``make mutant-proofs`` still runs the equivalence checker on
-survivor 0 and still reports it as a miss.
+by a tool. From ``make mutant-proofs`` on, ``tools/mutant_proofs.sh``
+sends survivor 0 to this proof (the induction and the single-cycle reset's
+bounded run, which must give its counterexample) in place of the checker;
+the two runs took 18 s and 20 s there.
 
 5 Bench on the Frozen RTL
 =========================

@@ -78,9 +78,9 @@ for task in "${tasks[@]}"; do
     result=$(grep -o 'DONE ([A-Z]*' "$dir/sby.log" | tail -1 | cut -d'(' -f2)
     echo "survivor 0 $task: ${result:-no answer} after $seconds s (sby exit $status), see $dir/sby.log"
 
-    # A short reset must not pass, and the rest must
+    # A short reset must give a counterexample, and the rest must pass
     if [[ $task == *_short ]]; then
-        [[ $result != PASS ]] || failed=$((failed + 1))
+        [[ $result == FAIL ]] || failed=$((failed + 1))
     else
         [[ $result == PASS && $status == 0 ]] || failed=$((failed + 1))
     fi
