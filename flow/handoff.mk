@@ -178,17 +178,16 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call check_handoff_rules,$(revision))))
 
-# The check fails on a folder whose cluster view is not the one the top's
-# sign-off read: the base folder against the ECO A top's report
+# The check fails on the ECO A folder judged against the base's sign-off
 .PHONY: check-handoff check-handoff-selftest
-check-handoff-selftest: $(HANDOFF_DIR)/base/MANIFEST.txt flow/check_handoff.py
+check-handoff-selftest: $(HANDOFF_DIR)/eco_a/MANIFEST.txt flow/check_handoff.py
 	mkdir -p $(BUILD)/checks/handoff
-	if flow/check_handoff.py --folder $(HANDOFF_DIR)/base --name mixed \
-	        --report cluster=$(HANDOFF_REPORT_base_cluster) --report top=$(HANDOFF_REPORT_eco_a_top) \
+	if flow/check_handoff.py --folder $(HANDOFF_DIR)/eco_a --name mixed \
+	        --report cluster=$(HANDOFF_REPORT_base_cluster) --report top=$(HANDOFF_REPORT_base_top) \
 	        $(call handoff_pairs,base) > $(BUILD)/checks/handoff/mixed.log 2>&1; then \
-	    echo "FAIL check_handoff passed the base folder against the ECO A top's sign-off"; exit 1; \
+	    echo "FAIL check_handoff passed the ECO A folder against the base's sign-off"; exit 1; \
 	fi
 	grep -q '^mixed: FAIL cdu_cluster/cdu_cluster_SS.lib: differs' $(BUILD)/checks/handoff/mixed.log
-	echo "check_handoff failed on the base folder against the ECO A top's sign-off, as it must"
+	echo "check_handoff failed on the ECO A folder against the base's sign-off, as it must"
 
 check-handoff: check-handoff-selftest $(foreach revision,$(HANDOFF_REVISIONS),check-handoff-$(revision))
