@@ -276,7 +276,9 @@ compute the same function in both lanes is read from the patch, not checked
 by a tool. From ``make mutant-proofs`` on, ``tools/mutant_proofs.sh``
 sends survivor 0 to this proof (the induction and the single-cycle reset's
 bounded run, which must give its counterexample) in place of the checker;
-the two runs took 18 s and 20 s there.
+the two runs took 18 s and 20 s there. ``make mutant-proofs THREADS=4`` at
+``5b3f737`` proved all seven survivors (0, 1, 5, 11, 16, 101 and 107) in
+2 min 38 s.
 
 5 Bench on the Frozen RTL
 =========================
