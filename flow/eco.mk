@@ -18,6 +18,13 @@ ECO_CLUSTER_VIEWS := $(ECO_DIR)/eco_a/cluster/abstract
 
 eco_netlist = $(ECO_DIR)/$(1)/synth/$(DESIGN_$(2))/$(DESIGN_$(2)).v
 
+# Hand-written gate patches, which a level takes in place of the netlist
+# update from its synthesized netlist. The top of ECO A+B starts from the
+# top of ECO A and takes ECO B's patch alone.
+ECO_GATES_eco_a_cluster :=
+ECO_GATES_eco_a_top     := eco/eco_a/top_gates.tcl
+ECO_GATES_eco_ab_top    := eco/eco_b/top_gates.tcl
+
 # $(call eco_environment,REVISION,LEVEL,STAGE)
 eco_environment = \
     FLOW_HOME=$(FLOW_HOME) LEVEL=$(2) BUILD_DIR=$(ECO_DIR)/$(1)/$(2) THREADS=$(LAYOUT_THREADS) \
@@ -26,7 +33,7 @@ eco_environment = \
     CLUSTER_LIB_SS=$(ECO_CLUSTER_VIEWS)/cdu_cluster_SS.lib \
     CLUSTER_LIB_FF=$(ECO_CLUSTER_VIEWS)/cdu_cluster_FF.lib \
     ECO_STAGE=$(3) ECO_REVISION=$(1) ECO_DIR=$(ECO_DIR)/$(1)/$(2) ECO_START=$(ECO_START_$(1)_$(2)).odb \
-    ECO_NETLIST=$(call eco_netlist,$(1),$(2))
+    ECO_NETLIST=$(call eco_netlist,$(1),$(2)) ECO_GATES="$(ECO_GATES_$(1)_$(2))"
 
 # $(call eco_run,REVISION,LEVEL,STAGE)
 eco_run = \
@@ -47,7 +54,7 @@ ECO_VIEWS_top     := $(ECO_CLUSTER_VIEWS)/cdu_cluster.lef $(ECO_CLUSTER_VIEWS)/c
 # place: the netlist in the routed start; route: changed nets and repair of
 # what broke; shift: hold of the chains; final: fill, checks and parasitics.
 # Stamps chain as in layout.mk, from the start's own stamp.
-ECO_SCRIPTS := flow/common.tcl flow/eco.tcl $(ECO_HOOKS) $(PNR_HOOKS)
+ECO_SCRIPTS := flow/common.tcl flow/eco.tcl flow/eco_gates.tcl $(ECO_HOOKS) $(PNR_HOOKS)
 
 # $(call eco_stage,REVISION,LEVEL,STAGE,PREVIOUS STAMP,OTHER INPUTS,OUTPUTS)
 define eco_stage
@@ -64,7 +71,7 @@ $(eval $(call eco_stage,$(1),$(2),record,$(ECO_START_STAMP_$(1)_$(2)),$(ECO_VIEW
 $(eval $(call eco_stage,$(1),$(2),netlist,$(ECO_DIR)/$(1)/$(2)/stamps/record.sha,\
     $(ECO_DIR)/$(1)/$(2)/scan_record.tcl $(call eco_netlist,$(1),$(2)),$(ECO_DIR)/$(1)/$(2)/1_netlist.v))
 $(eval $(call eco_stage,$(1),$(2),place,$(ECO_DIR)/$(1)/$(2)/stamps/netlist.sha,\
-    $(ECO_DIR)/$(1)/$(2)/1_netlist.v,$(ECO_DIR)/$(1)/$(2)/2_place.odb $(ECO_DIR)/$(1)/$(2)/2_place.def))
+    $(ECO_DIR)/$(1)/$(2)/1_netlist.v $(ECO_GATES_$(1)_$(2)),$(ECO_DIR)/$(1)/$(2)/2_place.odb $(ECO_DIR)/$(1)/$(2)/2_place.def))
 $(eval $(call eco_stage,$(1),$(2),route,$(ECO_DIR)/$(1)/$(2)/stamps/place.sha $(SDC_FUNC_$(2)),\
     $(ECO_DIR)/$(1)/$(2)/2_place.odb,$(ECO_DIR)/$(1)/$(2)/3_route.odb $(ECO_DIR)/$(1)/$(2)/3_route.def))
 $(eval $(call eco_stage,$(1),$(2),shift,$(ECO_DIR)/$(1)/$(2)/stamps/route.sha $(SDC_SHIFT_$(2)),\

@@ -334,7 +334,21 @@ if {$stage eq "place"} {
     set_global_routing_layer_adjustment M4-$top_layer 0.20
     global_route -start_incremental
 
-    puts "eco: [eco_take_netlist $eco_dir/1_netlist.v] nets change their pins"
+    # A level with a hand-written gate patch takes it in place of the
+    # change's synthesized netlist, which then serves the equivalence proof
+    # alone
+    set gate_patches [expr {[info exists ::env(ECO_GATES)] ? $::env(ECO_GATES) : {}}]
+    if {[llength $gate_patches] > 0} {
+        source [file join [file dirname [info script]] eco_gates.tcl]
+        foreach patch $gate_patches {
+            puts "eco: gate patch $patch"
+            source $patch
+        }
+        gates::place
+        puts "eco: the gate patch added [llength $gates::created] cells and removed [llength $gates::removed]"
+    } else {
+        puts "eco: [eco_take_netlist $eco_dir/1_netlist.v] nets change their pins"
+    }
 
     set new_cells {}
     foreach inst [$block getInsts] {
@@ -371,6 +385,9 @@ if {$stage eq "place"} {
 
     set touched {}
     set added   {}
+    if {[llength $gate_patches] > 0} {
+        lappend touched {*}$gates::touched
+    }
     foreach inst $new_cells {
         set master [[$inst getMaster] getName]
         if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
