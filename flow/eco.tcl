@@ -554,6 +554,8 @@ if {$stage eq "route"} {
     set setup [sta::worst_slack -max]
     set hold  [sta::worst_slack -min]
     puts [format "eco: routed setup %.2f ps, hold %.2f ps" $setup $hold]
+    report_checks -path_delay max -group_path_count 10 -format end
+    report_checks -path_delay min -group_path_count 10 -format end
 
     # Repair runs only where the change broke timing, since the start met
     # both. It aims at the margins of the base's repair on routed wires.

@@ -13,6 +13,7 @@ namespace eval gates {
     variable created {}
     variable touched {}
     variable removed {}
+    variable pinned  {}
 }
 
 proc gates::block {} {
@@ -82,6 +83,64 @@ proc gates::driver {net} {
         }
     }
     return NULL
+}
+
+# Net behind a chain of buffers: the output of the first cell upstream that
+# is no buffer, or the port's net
+proc gates::unbuffered {net} {
+    while 1 {
+        set driver [gates::driver $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [gates::pin $driver A]
+    }
+}
+
+# Net ahead of a chain of single-load buffers, such as an input port's hold
+# and input buffers: the first net that feeds anything else
+proc gates::buffered {net} {
+    while 1 {
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue } else { set iterm }
+        }]
+        if {[llength $loads] != 1} {
+            return $net
+        }
+        set load [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+            return $net
+        }
+        set net [gates::out $load]
+    }
+}
+
+# Net after a given number of single-load buffers downstream of a net, such
+# as a point inside an input's chain of hold buffers
+proc gates::after_buffers {net count} {
+    for {set step 0} {$step < $count} {incr step} {
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue } else { set iterm }
+        }]
+        set load [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+            error "gates: [$net getName] is not followed by $count single-load buffers"
+        }
+        set net [gates::out $load]
+    }
+    return $net
+}
+
+# True value of a flop's QN: the output of an inverter that it already
+# drives, or of a new one
+proc gates::true_of {qn name} {
+    foreach iterm [$qn getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+            return [gates::out $inst]
+        }
+    }
+    return [gates::out [gates::cell INVx1_ASAP7_75t_R $name [list A $qn Y $name]]]
 }
 
 # ------------------------------------------------------------------------------
@@ -225,6 +284,14 @@ proc gates::remove {inst} {
 # Places
 # ------------------------------------------------------------------------------
 
+# A new cell at a given place in microns, which gates::place keeps
+proc gates::at {inst x y} {
+    set units [[gates::block] getDbUnitsPerMicron]
+    $inst setLocation [expr {int($x * $units)}] [expr {int($y * $units)}]
+    $inst setPlacementStatus PLACED
+    lappend gates::pinned $inst
+}
+
 # Each new cell goes to the mean place of the start cells it connects to,
 # new neighbours counted once placed. Clock, scan-enable and other nets of
 # more than 40 pins are left out of the mean. The stage legalizes afterwards
@@ -232,10 +299,13 @@ proc gates::remove {inst} {
 proc gates::place {} {
     set placed {}
     foreach inst $gates::created {
-        dict set placed $inst 0
+        dict set placed $inst [expr {[lsearch -exact $gates::pinned $inst] >= 0}]
     }
     for {set round 0} {$round < 6} {incr round} {
         foreach inst $gates::created {
+            if {[lsearch -exact $gates::pinned $inst] >= 0} {
+                continue
+            }
             set xs {}
             set ys {}
             foreach iterm [$inst getITerms] {
@@ -267,8 +337,8 @@ proc gates::place {} {
             if {[llength $xs] == 0} {
                 continue
             }
-            set x [expr {int(([join $xs +]) / [llength $xs])}]
-            set y [expr {int(([join $ys +]) / [llength $ys])}]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             dict set placed $inst 1
