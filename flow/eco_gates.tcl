@@ -147,13 +147,29 @@ proc gates::true_of {qn name} {
 # Edits
 # ------------------------------------------------------------------------------
 
+# Nets and instances share one name space in the netlist, so every net that
+# a patch names gets the suffix _net
+proc gates::net_name {name} {
+    return [expr {[string match *_net $name] ? $name : "${name}_net"}]
+}
+
 # New net; its name is unique in the start
 proc gates::new_net {name} {
-    if {[[gates::block] findNet $name] ne "NULL"} {
-        error "gates: net $name exists already"
+    set name [gates::net_name $name]
+    if {[[gates::block] findNet $name] ne "NULL" || [[gates::block] findInst $name] ne "NULL"} {
+        error "gates: the name $name is taken already"
     }
     set net [odb::dbNet_create [gates::block] $name]
     lappend gates::touched $net
+    return $net
+}
+
+# Net that the patch created under a name
+proc gates::named {name} {
+    set net [[gates::block] findNet [gates::net_name $name]]
+    if {$net eq "NULL"} {
+        error "gates: the patch made no net $name"
+    }
     return $net
 }
 
@@ -164,13 +180,13 @@ proc gates::cell {master name connections} {
     if {$lib_master eq "NULL"} {
         error "gates: no master $master"
     }
-    if {[[gates::block] findInst $name] ne "NULL"} {
-        error "gates: instance $name exists already"
+    if {[[gates::block] findInst $name] ne "NULL" || [[gates::block] findNet $name] ne "NULL"} {
+        error "gates: the name $name is taken already"
     }
     set inst [odb::dbInst_create [gates::block] $lib_master $name]
     foreach {pin net} $connections {
         if {![string match _*_p_odb__dbNet $net]} {
-            set found [[gates::block] findNet $net]
+            set found [[gates::block] findNet [gates::net_name $net]]
             set net [expr {$found eq "NULL" ? [gates::new_net $net] : $found}]
         }
         set iterm [$inst findITerm $pin]

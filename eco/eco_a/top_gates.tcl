@@ -266,7 +266,7 @@ for {set pose 0} {$pose < 4} {incr pose} {
         gates::at $repeater $x $y
     }
     foreach cluster $clusters net [list mask_west3 mask_west mask mask_east] {
-        [[gates::inst $cluster] findITerm "spare_in\[$pose\]"] connect [[gates::block] findNet eco_a_$net$pose]
+        [[gates::inst $cluster] findITerm "spare_in\[$pose\]"] connect [gates::named eco_a_$net$pose]
     }
 }
 
