@@ -385,9 +385,9 @@ which results are checked, and the specification, section 16, gives the
 changes and their cell budgets.
 
 On the freeze database, ECO A changed 112 cells of a cluster against a budget
-of 350 and 475 cells of the top against 231, which is over the top's budget,
-and ECO B changed 37 cells of the top. All three netlists were proved
-equivalent to their changed RTL, and flat timing of each revision met setup
-and hold at SS and FF in both modes (run record "Late Changes on the Netlist
-Freeze"). The README
-gives each revision's sign-off verdict.
+of 350 and 179 cells of the top against 231, and ECO B changed 29 cells of the
+top. At the top both changes are gate patches that keep the base's logic,
+placement and clock tree. All three netlists were proved equivalent to their
+changed RTL (run records "Late Changes on the Netlist Freeze" and "Late
+Changes as Gate Patches"). The README gives each revision's sign-off verdict
+and flat timing.

@@ -858,9 +858,11 @@ synth-cluster``), which gave 63,192 cells in the base cluster and 24,781 at the
 base top, counting the macros. Synthesis also restructures logic next to a change, so they are
 estimates, and the change report of each ECO script gives the count on the
 routed database. Both changes together come to 163 cells in a cluster and 113 at
-the top in synthesis, within the budget of each level, but layout adds
-repeaters, polarity inverters and repair, and the ECO A top's change report
-exceeds the budget (run record "Late Changes on the Netlist Freeze", section 2). The result arbiter already carries bit
+the top in synthesis, within the budget of each level. Layout adds repeaters,
+polarity inverters and repair, so at the top both changes are hand-written gate
+patches that keep the base's logic and route without repair: 179 changed cells
+for ECO A and 29 for ECO B (run record "Late Changes as Gate Patches", section
+2). The result arbiter already carries bit
 25 in flops, which the base keeps, so the cluster adds no flop there. New flops
 are placed beside their logic on existing clock leaves of the same gating, the
 ungated core clock for all of them but the two flops of ECO B on clk_axi, and join

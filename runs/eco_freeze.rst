@@ -2,6 +2,10 @@
 Late Changes on the Netlist Freeze
 ==================================
 
+The layouts of both tops in this record were later replaced by gate
+patches, which change 179 cells for ECO A and 29 for ECO B (run record "Late
+Changes as Gate Patches"); the cluster's change and its figures stand.
+
 Both changes ran again as scripts on the routed databases of the netlist
 freeze (``6cb9284``): ECO A on the base cluster and the base top, ECO B on the
 top of ECO A. The scripts, the cluster patch and the ECO B patch are those of
