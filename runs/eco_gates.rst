@@ -53,7 +53,9 @@ The patch leaves the base's logic in place and changes it at a few points:
   driver and three repeaters. The 16 tie cells of ``spare_in`` are removed.
 
 Four layouts of the patch were judged on the router's report before and
-after its repair:
+after its repair. The first three were working versions of the patch and
+were not committed; the fourth is ``a5d4f11``, renamed at ``3f896d6``
+(section 4).
 
 === ====================================== ============== ===============
 Run Patch                                  Routed, before Changed cells
@@ -130,3 +132,16 @@ reset by walking from registers and checking each candidate's function
 over the register outputs, so it applies to any ECO A top whose register
 block is the base's. The place stage adds one input buffer where
 ``s_axi_wdata[7]`` meets its new flop.
+
+4 Names
+=======
+
+Nets and instances share one name space in a Verilog netlist. The first
+committed patch named each new gate's output net as the gate itself, which
+the router and the equivalence checker accepted but the sign-off's
+gate-level simulation did not (Yosys: "Failed to detect width for
+identifier"), so the first whole sign-off of the ECO A top was stopped. From
+``3f896d6`` every net that a patch names takes the suffix ``_net``, and
+``gates::cell`` and ``gates::new_net`` stop on a name that is taken by a
+net or an instance. The netlists of both tops then have no name that is
+both, and the layouts' figures stayed as they were.
