@@ -8,7 +8,10 @@
 set merge      u_result_merge
 set dispatcher u_dispatcher
 
+# Flat register names keep their brackets escaped, as the start's do, or
+# the layout's names and the extracted parasitics' names part ways
 proc flop {name clock_of connections} {
+    set name [string map {[ \\[ ] \\]} $name]
     gates::cell DFFHQNx1_ASAP7_75t_R $name [list CLK [gates::pin $clock_of CLK] {*}$connections]
 }
 
