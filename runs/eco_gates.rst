@@ -136,12 +136,26 @@ block is the base's. The place stage adds one input buffer where
 4 Names
 =======
 
-Nets and instances share one name space in a Verilog netlist. The first
-committed patch named each new gate's output net as the gate itself, which
-the router and the equivalence checker accepted but the sign-off's
-gate-level simulation did not (Yosys: "Failed to detect width for
-identifier"), so the first whole sign-off of the ECO A top was stopped. From
-``3f896d6`` every net that a patch names takes the suffix ``_net``, and
-``gates::cell`` and ``gates::new_net`` stop on a name that is taken by a
-net or an instance. The netlists of both tops then have no name that is
-both, and the layouts' figures stayed as they were.
+Two naming faults of the first committed patch were found by the sign-off
+and mended without changing the patch's logic or places:
+
+- Nets and instances share one name space in a Verilog netlist. The patch
+  named each new gate's output net as the gate itself, which the router
+  and the equivalence checker accepted but the sign-off's gate-level
+  simulation did not (Yosys: "Failed to detect width for identifier"), so
+  the first whole sign-off of the ECO A top was stopped. From ``3f896d6``
+  every net that a patch names takes the suffix ``_net``, and
+  ``gates::cell`` and ``gates::new_net`` stop on a name that a net or an
+  instance already has.
+- The start's flat register names keep their brackets escaped
+  (``u_dispatcher.skid_data\[80\]$_DFFE_PP_``), and the new flops' names
+  did not. The second whole sign-off of the ECO A top (``3f896d6``, 150
+  minutes) then found 70 nets around the new flops with no or partial
+  parasitics at every corner and could not run its power analysis
+  (instance ``u_dispatcher.killed_ident\[1\]$_DFFE_PP_:SI`` not found in
+  the parasitics). From ``b6b69ac`` the ECO A patch escapes the brackets of
+  its flops' names, as the ECO B patch already did.
+
+Both tops were laid out again at ``b6b69ac``: the change reports, the
+flow's slacks and the equivalence proofs are those of section 2. The
+sign-off runs of that layout are in section 5.

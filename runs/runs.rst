@@ -52,8 +52,8 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 40   ECO A+B top sign-off     068067f   +25.28       0          +7.42        n/a     0     n/a       signoff.csv
 41   top sign-off, whole      d0bd273   +38.34       0          +14.80       n/a     0     6,446     signoff_schedule.rst
 42   ECO A cluster sign-off   e5ee7df   +22.29       0          +4.19        n/a     0     13,347    signoff_schedule.rst
-43   ECO A top, gate patch    3f896d6   +18.28       0          +18.29       n/a     0     n/a       eco_gates.rst
-44   ECO A+B top, gate patch  3f896d6   +18.38       0          +17.67       n/a     0     n/a       eco_gates.rst
+43   ECO A top, gate patch    b6b69ac   +18.28       0          +18.29       n/a     0     n/a       eco_gates.rst
+44   ECO A+B top, gate patch  b6b69ac   +18.38       0          +17.67       n/a     0     n/a       eco_gates.rst
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
