@@ -159,3 +159,57 @@ and mended without changing the patch's logic or places:
 Both tops were laid out again at ``b6b69ac``: the change reports, the
 flow's slacks and the equivalence proofs are those of section 2. The
 sign-off runs of that layout are in section 5.
+
+5 Sign-off Runs
+===============
+
+The layouts of ``b6b69ac`` were rebuilt by ``make eco-signoff-inputs`` at
+``9213501`` (which changes only this record) on a replaced machine, with an
+empty build folder: the change reports, the flow's slacks and the
+equivalence proofs came out as in section 2. The whole runs
+(``make signoff-REVISION-LEVEL``, 11 jobs, one at a time) were:
+
+=== ============ ================================================ ====== =======
+Run Level        Verdict                                          Wall   Peak
+=== ============ ================================================ ====== =======
+1   ECO A top    SIGNOFF FAIL, 27 passed; failed: power, levels;  80 min 36.4 GB
+                 open: ir
+2   ECO A        SIGNOFF PASS, 29 passed                          19 min 32.1 GB
+    cluster
+3   ECO A top,   power passed (433.44 mW); ir open, 3.71% VDD and 30 min 17.3 GB
+    power and ir 3.62% VSS at ``u_cluster0``
+    only
+4   ECO A+B top  SIGNOFF OPEN, 29 passed; open: ir                88 min 35.5 GB
+=== ============ ================================================ ====== =======
+
+Run 1 started before the ECO A cluster's run, whose report the top's power,
+drop and level checks read; on the new machine that report did not exist
+yet, so those three checks ended in an error, and every other check passed,
+among them parasitics, slack, frozen and goals, which failed in the run of
+``3f896d6`` (section 4). Run 3 is the two missing checks alone on the same
+layout (``--only power,ir``, no sign-off); a repeat of run 1 whole, once the
+cluster's report was there, had not ended at this commit.
+
+Figures of the sign-off runs, worst over SS, TT and FF in both modes:
+
+======================== =================== ===================
+Figure                   ECO A, top          ECO A+B, top
+======================== =================== ===================
+setup slack              +18.69 ps           +18.88 ps
+hold slack               +14.82 ps           +14.82 ps
+changed cells (goal)     179 of 231          29 of 231
+power                    433.44 mW           433.45 mW
+static drop, VDD and VSS 3.71%, 3.62%        3.71%, 3.62%
+                         (``tool:`` row)     (``tool:`` row)
+======================== =================== ===================
+
+The own checks of both revisions (``make eco-checks-eco_a
+eco-checks-eco_ab``) were repeated on the same layouts beside run 1 and
+passed with the figures of ``3f896d6``: flat timing setup +19.4 and +19.5
+ps (SS func), hold +5.1 ps (FF shift), clock slew at most 54.6 ps, 46,402
+and 46,423 top cells, own IR drop 1.47% VDD and 1.45% VSS at the top.
+``make handoff`` rebuilt the hand-off folders, and ``make
+check-handoff-eco_a check-handoff-eco_ab`` passed against the reports of
+runs 1, 2 and 4 (10 files of each folder as signed off, 12 read by no
+sign-off run). The base's folder was not checked: its sign-off reports were
+lost with the earlier machine, and its whole runs were not repeated.

@@ -54,6 +54,9 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 42   ECO A cluster sign-off   e5ee7df   +22.29       0          +4.19        n/a     0     13,347    signoff_schedule.rst
 43   ECO A top, gate patch    b6b69ac   +18.28       0          +18.29       n/a     0     n/a       eco_gates.rst
 44   ECO A+B top, gate patch  b6b69ac   +18.38       0          +17.67       n/a     0     n/a       eco_gates.rst
+45   ECO A top sign-off (5)   9213501   +18.69       0          +14.82       n/a     0     6,469     eco_gates.rst
+46   ECO A cluster sign-off   9213501   +22.29       0          +4.19        n/a     0     13,347    eco_gates.rst
+47   ECO A+B top sign-off     9213501   +18.88       0          +14.82       n/a     0     6,473     eco_gates.rst
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
@@ -68,3 +71,6 @@ and the input budgets then take a delayed register as their reference pin.
 tracks. From row 26 on, the flow's final report reads the constraints after
 extraction; at the cluster it reads about 6 ps less setup than the
 sign-off, on the router's own extraction (``runs/closure.rst``, section 3).
+(5) Started before the ECO A cluster's report existed, which its power,
+drop and level checks read: those three ended in an error and every other
+check passed (``runs/eco_gates.rst``, section 5).

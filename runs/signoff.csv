@@ -14,35 +14,34 @@ cdu,synth_cells,24761
 cdu,timed_endpoints,24742
 cdu,wire_length_um,848868
 cdu-eco_a,bench_hot_visits_per_cycle,12.065
-cdu-eco_a,cell_area_um2,6472.16
+cdu-eco_a,cell_area_um2,6469.28
 cdu-eco_a,core_area_um2,287444
 cdu-eco_a,die_area_um2,289947
-cdu-eco_a,eco_cells_changed,477
+cdu-eco_a,eco_cells_changed,179
 cdu-eco_a,excepted_endpoints,6907
 cdu-eco_a,exceptions,8
-cdu-eco_a,hold_slack_ns,0.007413
+cdu-eco_a,hold_slack_ns,0.014822
 cdu-eco_a,max_delays_ns,4.909
 cdu-eco_a,period_ns,0.909
-cdu-eco_a,power_mw,433.45
-cdu-eco_a,setup_slack_ns,0.025462
+cdu-eco_a,setup_slack_ns,0.018687
 cdu-eco_a,synth_cells,24792
 cdu-eco_a,timed_endpoints,24849
-cdu-eco_a,wire_length_um,854503
+cdu-eco_a,wire_length_um,854625
 cdu-eco_ab,bench_hot_visits_per_cycle,12.065
-cdu-eco_ab,cell_area_um2,6476.89
+cdu-eco_ab,cell_area_um2,6473
 cdu-eco_ab,core_area_um2,287444
 cdu-eco_ab,die_area_um2,289947
-cdu-eco_ab,eco_cells_changed,37
+cdu-eco_ab,eco_cells_changed,29
 cdu-eco_ab,excepted_endpoints,6913
 cdu-eco_ab,exceptions,8
-cdu-eco_ab,hold_slack_ns,0.00742
+cdu-eco_ab,hold_slack_ns,0.014815
 cdu-eco_ab,max_delays_ns,4.909
 cdu-eco_ab,period_ns,0.909
-cdu-eco_ab,power_mw,433.462
-cdu-eco_ab,setup_slack_ns,0.025281
+cdu-eco_ab,power_mw,433.451
+cdu-eco_ab,setup_slack_ns,0.018876
 cdu-eco_ab,synth_cells,24874
 cdu-eco_ab,timed_endpoints,24867
-cdu-eco_ab,wire_length_um,856123
+cdu-eco_ab,wire_length_um,855890
 cdu_cluster,bench_hot_visits_per_cycle,12.065
 cdu_cluster,cell_area_um2,13331.4
 cdu_cluster,core_area_um2,27042.7
