@@ -180,6 +180,7 @@ Run Level        Verdict                                          Wall   Peak
     power and ir 3.62% VSS at ``u_cluster0``
     only
 4   ECO A+B top  SIGNOFF OPEN, 29 passed; open: ir                88 min 35.5 GB
+5   ECO A top    SIGNOFF OPEN, 29 passed; open: ir                91 min 32.4 GB
 === ============ ================================================ ====== =======
 
 Run 1 started before the ECO A cluster's run, whose report the top's power,
@@ -187,10 +188,10 @@ drop and level checks read; on the new machine that report did not exist
 yet, so those three checks ended in an error, and every other check passed,
 among them parasitics, slack, frozen and goals, which failed in the run of
 ``3f896d6`` (section 4). Run 3 is the two missing checks alone on the same
-layout (``--only power,ir``, no sign-off); a repeat of run 1 whole, once the
-cluster's report was there, had not ended at this commit.
+layout (``--only power,ir``, no sign-off); run 5 repeats run 1 whole once the
+cluster's report was there, and gives the ECO A top's verdict.
 
-Figures of the sign-off runs, worst over SS, TT and FF in both modes:
+Figures of runs 5 and 4, worst over SS, TT and FF in both modes:
 
 ======================== =================== ===================
 Figure                   ECO A, top          ECO A+B, top
@@ -210,6 +211,6 @@ ps (SS func), hold +5.1 ps (FF shift), clock slew at most 54.6 ps, 46,402
 and 46,423 top cells, own IR drop 1.47% VDD and 1.45% VSS at the top.
 ``make handoff`` rebuilt the hand-off folders, and ``make
 check-handoff-eco_a check-handoff-eco_ab`` passed against the reports of
-runs 1, 2 and 4 (10 files of each folder as signed off, 12 read by no
+runs 2, 4 and 5 (10 files of each folder as signed off, 12 read by no
 sign-off run). The base's folder was not checked: its sign-off reports were
 lost with the earlier machine, and its whole runs were not repeated.

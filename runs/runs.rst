@@ -57,6 +57,7 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 45   ECO A top sign-off (5)   9213501   +18.69       0          +14.82       n/a     0     6,469     eco_gates.rst
 46   ECO A cluster sign-off   9213501   +22.29       0          +4.19        n/a     0     13,347    eco_gates.rst
 47   ECO A+B top sign-off     9213501   +18.88       0          +14.82       n/a     0     6,473     eco_gates.rst
+48   ECO A top sign-off       9213501   +18.69       0          +14.82       n/a     0     6,469     eco_gates.rst
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the

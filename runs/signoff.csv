@@ -23,6 +23,7 @@ cdu-eco_a,exceptions,8
 cdu-eco_a,hold_slack_ns,0.014822
 cdu-eco_a,max_delays_ns,4.909
 cdu-eco_a,period_ns,0.909
+cdu-eco_a,power_mw,433.44
 cdu-eco_a,setup_slack_ns,0.018687
 cdu-eco_a,synth_cells,24792
 cdu-eco_a,timed_endpoints,24849
