@@ -213,4 +213,6 @@ and 46,423 top cells, own IR drop 1.47% VDD and 1.45% VSS at the top.
 check-handoff-eco_a check-handoff-eco_ab`` passed against the reports of
 runs 2, 4 and 5 (10 files of each folder as signed off, 12 read by no
 sign-off run). The base's folder was not checked: its sign-off reports were
-lost with the earlier machine, and its whole runs were not repeated.
+lost with the earlier machine, and its whole runs were not repeated; the
+check's failing case (``make check-handoff-selftest``), which reads the
+base's reports, was not run either.
