@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cluster/cdu_cluster.sv b/rtl/cluster/cdu_cluster.sv
---- a/rtl/cluster/cdu_cluster.sv	2026-12-25 18:34:04.591995580 +0000
-+++ b/rtl/cluster/cdu_cluster.sv	2026-12-25 18:34:04.603602644 +0000
+--- a/rtl/cluster/cdu_cluster.sv
++++ b/rtl/cluster/cdu_cluster.sv
 @@ -43,9 +43,7 @@
    output logic [2:0]   sts_parity,
    output logic         sts_overflow,
@@ -41,8 +41,8 @@ diff -ruN a/rtl/cluster/cdu_cluster.sv b/rtl/cluster/cdu_cluster.sv
        .rs_data       (rs_data[lane]),
        .rs_ready      (rs_ready[lane]),
 diff -ruN a/rtl/cluster/cdu_lane.sv b/rtl/cluster/cdu_lane.sv
---- a/rtl/cluster/cdu_lane.sv	2026-12-25 18:34:04.592175397 +0000
-+++ b/rtl/cluster/cdu_lane.sv	2026-12-25 18:34:04.603952160 +0000
+--- a/rtl/cluster/cdu_lane.sv
++++ b/rtl/cluster/cdu_lane.sv
 @@ -40,6 +40,9 @@
    // verilator lint_on UNUSEDSIGNAL
    input  logic         fl_err,
@@ -107,7 +107,7 @@ diff -ruN a/rtl/cluster/cdu_lane.sv b/rtl/cluster/cdu_lane.sv
  
    always_comb begin
      for (int entry = 0; entry < ENTRIES; entry++) begin
-@@ -628,13 +633,15 @@
+@@ -628,16 +633,20 @@
      end
    end
  
@@ -126,8 +126,23 @@ diff -ruN a/rtl/cluster/cdu_lane.sv b/rtl/cluster/cdu_lane.sv
 +    c_result[25]    = c_killed;
    end
  
-   // A write on a visit that exits is harmless: the next sphere starts at level 0
-@@ -733,8 +740,8 @@
+-  // A write on a visit that exits is harmless: the next sphere starts at level 0
++  // A visit that exits leaves its stack unwritten, so that an exit held on a
++  // full result FIFO and repeated in the context's next slot sees the same
++  // stack, whether or not its pose is still killed by then
+   always_ff @(posedge clk) begin
+     n_ctx            <= c_ctx;
+     n_next_addr      <= c_descend_any ? c_push_addr : c_pop_addr;
+@@ -664,7 +673,7 @@
+       n_visit_fill   <= c_visit_fill;
+       n_exit         <= c_exit;
+       n_advance      <= c_active && !c_exit;
+-      n_write_enable <= c_active && !c_err;
++      n_write_enable <= c_active && !c_exit;
+     end
+   end
+ 
+@@ -733,8 +742,8 @@
    assign result_full = rs_valid && tail_valid;
    assign result_pop  = rs_valid && rs_ready;
  
@@ -139,9 +154,9 @@ diff -ruN a/rtl/cluster/cdu_lane.sv b/rtl/cluster/cdu_lane.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
---- a/rtl/top/cdu.sv	2026-12-25 18:34:04.592853940 +0000
-+++ b/rtl/top/cdu.sv	2026-12-25 18:34:04.604251211 +0000
-@@ -137,6 +137,7 @@
+--- a/rtl/top/cdu.sv
++++ b/rtl/top/cdu.sv
+@@ -140,6 +140,7 @@
    logic [3:0][2:0]   sts_empties;
    logic [3:0][2:0]   sts_parity;
    logic [3:0]        sts_overflow;
@@ -149,7 +164,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
    /* verilator lint_off UNUSEDSIGNAL */
    logic [3:0][3:0]   cluster_scan_out;
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -175,7 +176,7 @@
+@@ -178,7 +179,7 @@
      .sts_empties     (sts_empties[0]),
      .sts_parity      (sts_parity[0]),
      .sts_overflow    (sts_overflow[0]),
@@ -158,7 +173,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
    );
  
    cdu_cluster u_cluster1 (
-@@ -208,7 +209,7 @@
+@@ -211,7 +212,7 @@
      .sts_empties     (sts_empties[1]),
      .sts_parity      (sts_parity[1]),
      .sts_overflow    (sts_overflow[1]),
@@ -167,7 +182,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
    );
  
    cdu_cluster u_cluster2 (
-@@ -241,7 +242,7 @@
+@@ -244,7 +245,7 @@
      .sts_empties     (sts_empties[2]),
      .sts_parity      (sts_parity[2]),
      .sts_overflow    (sts_overflow[2]),
@@ -176,7 +191,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
    );
  
    cdu_cluster u_cluster3 (
-@@ -274,18 +275,25 @@
+@@ -277,18 +278,25 @@
      .sts_empties     (sts_empties[3]),
      .sts_parity      (sts_parity[3]),
      .sts_overflow    (sts_overflow[3]),
@@ -208,7 +223,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
  
    cdu_dispatcher u_dispatcher (
      .clk               (clk),
-@@ -301,6 +309,14 @@
+@@ -304,6 +312,14 @@
      .load_last         (load_data[47]),
      .load_ready_next   (load_ready_next),
      .result_accept     (result_accept),
@@ -223,7 +238,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
      .sphere_accept     (sphere_accept),
      .load_open         (load_open),
      .spheres_in_flight (spheres_in_flight)
-@@ -312,10 +328,16 @@
+@@ -315,10 +331,16 @@
      .cluster_valid (cluster_res_valid),
      .cluster_data  (cluster_res_data),
      .cluster_ready (cluster_res_ready),
@@ -241,7 +256,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -380,9 +402,6 @@
+@@ -383,9 +405,6 @@
    logic             perf_clear_request;
    logic [6:0][31:0] event_count;
    logic [4:0][31:0] perf_snapshot;
@@ -252,8 +267,8 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
    cdu_regs u_regs (
      .clk_axi            (clk_axi),
 diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
---- a/rtl/top/cdu_dispatcher.sv	2026-12-25 18:34:04.592989004 +0000
-+++ b/rtl/top/cdu_dispatcher.sv	2026-12-25 18:48:59.692518660 +0000
+--- a/rtl/top/cdu_dispatcher.sv
++++ b/rtl/top/cdu_dispatcher.sv
 @@ -25,6 +25,16 @@
    // a result transfer on res_*, registered
    input  logic         result_accept,
@@ -288,7 +303,7 @@ diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
    // --------------------------------------------------------------------------
    // Dealing
    // --------------------------------------------------------------------------
-@@ -77,6 +90,10 @@
+@@ -78,6 +91,10 @@
    logic [1:0] target_index;
    logic       target_found;
    logic [1:0] next_cluster;
@@ -299,7 +314,7 @@ diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
  
    assign bus_free = ((cluster_valid & ~cluster_ready) == 4'b0000);
  
-@@ -96,20 +113,75 @@
+@@ -101,20 +118,75 @@
      end
    end
  
@@ -381,8 +396,8 @@ diff -ruN a/rtl/top/cdu_dispatcher.sv b/rtl/top/cdu_dispatcher.sv
    end
  
 diff -ruN a/rtl/top/cdu_result_merge.sv b/rtl/top/cdu_result_merge.sv
---- a/rtl/top/cdu_result_merge.sv	2026-12-25 18:34:04.593325245 +0000
-+++ b/rtl/top/cdu_result_merge.sv	2026-12-25 18:34:04.604777658 +0000
+--- a/rtl/top/cdu_result_merge.sv
++++ b/rtl/top/cdu_result_merge.sv
 @@ -11,13 +11,23 @@
    input  logic [3:0][31:0] cluster_data,
    output logic [3:0]       cluster_ready,

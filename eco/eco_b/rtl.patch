@@ -1,7 +1,7 @@
 diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
 --- a/rtl/top/cdu.sv
 +++ b/rtl/top/cdu.sv
-@@ -400,6 +400,9 @@
+@@ -403,6 +403,9 @@
    logic [6:0]       clear_request;
    logic             perf_copy_request;
    logic             perf_clear_request;
@@ -11,7 +11,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
    logic [6:0][31:0] event_count;
    logic [4:0][31:0] perf_snapshot;
  
-@@ -436,7 +439,10 @@
+@@ -440,7 +443,10 @@
      .event_count        (event_count),
      .perf_snapshot      (perf_snapshot),
      .load_open          (load_open),
@@ -23,7 +23,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
    );
  
    cdu_counters u_counters (
-@@ -447,6 +453,8 @@
+@@ -451,6 +457,8 @@
      .clear_request      (clear_request),
      .perf_copy_request  (perf_copy_request),
      .perf_clear_request (perf_clear_request),
@@ -32,7 +32,7 @@ diff -ruN a/rtl/top/cdu.sv b/rtl/top/cdu.sv
      .read_corrected     (read_corrected),
      .read_uncorrectable (read_uncorrectable),
      .sts_parity         (sts_parity),
-@@ -459,7 +467,8 @@
+@@ -463,7 +471,8 @@
      .sts_waits          (sts_waits),
      .sts_empties        (sts_empties),
      .event_count        (event_count),
@@ -100,7 +100,7 @@ diff -ruN a/rtl/top/cdu_counters.sv b/rtl/top/cdu_counters.sv
 diff -ruN a/rtl/top/cdu_regs.sv b/rtl/top/cdu_regs.sv
 --- a/rtl/top/cdu_regs.sv
 +++ b/rtl/top/cdu_regs.sv
-@@ -45,7 +45,10 @@
+@@ -46,7 +46,10 @@
  
    // status
    input  logic             load_open,
@@ -112,7 +112,7 @@ diff -ruN a/rtl/top/cdu_regs.sv b/rtl/top/cdu_regs.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -74,7 +77,7 @@
+@@ -75,7 +78,7 @@
    logic        address_held;
    logic        data_held;
    logic [9:0]  write_address;
@@ -121,16 +121,16 @@ diff -ruN a/rtl/top/cdu_regs.sv b/rtl/top/cdu_regs.sv
    logic [6:0]  write_byte1;
    logic        write_bit16;
    logic [2:0]  write_strobe;
-@@ -114,7 +117,7 @@
+@@ -121,7 +124,7 @@
        write_address <= s_axi_awaddr[11:2];
      end
-     if (s_axi_wvalid && s_axi_wready) begin
+     if (data_take) begin
 -      write_byte0  <= s_axi_wdata[6:0];
 +      write_byte0  <= s_axi_wdata[7:0];
        write_byte1  <= s_axi_wdata[14:8];
        write_bit16  <= s_axi_wdata[16];
        write_strobe <= s_axi_wstrb[2:0];
-@@ -159,15 +162,20 @@
+@@ -166,15 +169,20 @@
        clear_request      <= '0;
        perf_copy_request  <= 1'b0;
        perf_clear_request <= 1'b0;
@@ -151,7 +151,7 @@ diff -ruN a/rtl/top/cdu_regs.sv b/rtl/top/cdu_regs.sv
    // --------------------------------------------------------------------------
    // Read channel
    // --------------------------------------------------------------------------
-@@ -211,8 +219,9 @@
+@@ -220,8 +228,9 @@
        read_value[0] = pose_exit_enable;
      end
      if (read_address == ADDRESS_STATUS) begin

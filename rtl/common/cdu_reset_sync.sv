@@ -6,7 +6,8 @@ module cdu_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   output logic reset_out_n,
-  output logic hold_n
+  output logic hold_n,
+  output logic hold_sync_n
 );
 
   logic [1:0] capture;
@@ -30,5 +31,9 @@ module cdu_reset_sync (
 
   // Falls with the pin, without a clock edge, and rises with reset_out_n
   assign hold_n = capture[1] & align[1];
+
+  // Falls at the first edge after the pin and rises with reset_out_n. Logic
+  // takes this one, so that every flop sees the fall at the same edge.
+  assign hold_sync_n = align[0] & align[1];
 
 endmodule

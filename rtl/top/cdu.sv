@@ -69,18 +69,20 @@ module cdu (
   logic       core_reset_sync_n;
   logic       axi_reset_n;
   logic       axi_hold_n;
+  logic       axi_hold_sync_n;
   logic [3:0] cluster_reset_stage;
   logic [3:0] cluster_reset_n;
   logic       top_reset_stage;
   logic       top_reset_n;
 
-  // The core outputs fall with their flops, so the hold output stays open
+  // The core outputs fall with their flops, so the hold outputs stay open
   /* verilator lint_off PINCONNECTEMPTY */
   cdu_reset_sync u_core_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .reset_out_n (core_reset_sync_n),
-    .hold_n      ()
+    .hold_n      (),
+    .hold_sync_n ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -98,7 +100,8 @@ module cdu (
     .clk         (clk_axi),
     .reset_in_n  (s_axi_aresetn),
     .reset_out_n (axi_reset_n),
-    .hold_n      (axi_hold_n)
+    .hold_n      (axi_hold_n),
+    .hold_sync_n (axi_hold_sync_n)
   );
 
   // Two stages into each cluster; the top's own copy keeps the same delay,
@@ -388,6 +391,7 @@ module cdu (
     .clk_axi            (clk_axi),
     .rst_n              (axi_reset_n),
     .hold_n             (axi_hold_n),
+    .hold_sync_n        (axi_hold_sync_n),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
     .s_axi_awaddr       (s_axi_awaddr),

@@ -73,12 +73,17 @@ module cdu_dispatcher (
   // --------------------------------------------------------------------------
 
   logic       bus_free;
+  logic [3:0] open_cluster;
   logic [3:0] target;
   logic [1:0] target_index;
   logic       target_found;
   logic [1:0] next_cluster;
 
   assign bus_free = ((cluster_valid & ~cluster_ready) == 4'b0000);
+
+  // A cluster whose offer is taken at this edge shows its next ready only
+  // after it, so it is left out of this pick
+  assign open_cluster = cluster_ready & ~cluster_valid;
 
   // round robin over the clusters with queue space
   always_comb begin
@@ -88,7 +93,7 @@ module cdu_dispatcher (
     target_found = 1'b0;
     for (int k = 0; k < 4; k++) begin
       index = next_cluster + 2'(k);
-      if (!target_found && cluster_ready[index]) begin
+      if (!target_found && open_cluster[index]) begin
         target[index] = 1'b1;
         target_index  = index;
         target_found  = 1'b1;

@@ -6,6 +6,7 @@ module cdu_regs (
   input  logic             clk_axi,
   input  logic             rst_n,
   input  logic             hold_n,
+  input  logic             hold_sync_n,
 
   // AXI4-Lite; byte offsets and fields outside the map are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -79,6 +80,8 @@ module cdu_regs (
   logic        write_bit16;
   logic [2:0]  write_strobe;
   logic        write_now;
+  logic        address_take;
+  logic        data_take;
   logic        address_held_next;
   logic        data_held_next;
   logic        bvalid_next;
@@ -86,15 +89,19 @@ module cdu_regs (
   logic        wready_held;
   logic        bvalid_held;
 
-  // Ready and valid outputs are held low from the fall of the reset pin on
+  // Ready and valid outputs are held low from the fall of the reset pin on.
+  // The flops take the hold one edge later, so a transfer taken at the edge
+  // after the fall never completes.
   assign s_axi_awready = awready_held & hold_n;
   assign s_axi_wready  = wready_held & hold_n;
   assign s_axi_bvalid  = bvalid_held & hold_n;
 
-  assign write_now         = address_held & data_held;
-  assign address_held_next = (address_held & ~write_now) | (s_axi_awvalid & s_axi_awready);
-  assign data_held_next    = (data_held & ~write_now) | (s_axi_wvalid & s_axi_wready);
-  assign bvalid_next       = write_now | (s_axi_bvalid & ~s_axi_bready);
+  assign address_take      = s_axi_awvalid & awready_held & hold_sync_n;
+  assign data_take         = s_axi_wvalid & wready_held & hold_sync_n;
+  assign write_now         = address_held & data_held & hold_sync_n;
+  assign address_held_next = (address_held & ~write_now) | address_take;
+  assign data_held_next    = (data_held & ~write_now) | data_take;
+  assign bvalid_next       = write_now | (bvalid_held & ~(s_axi_bready & hold_sync_n));
 
   always_ff @(posedge clk_axi) begin
     if (!rst_n) begin
@@ -110,10 +117,10 @@ module cdu_regs (
       wready_held  <= ~data_held_next & ~bvalid_next;
       bvalid_held  <= bvalid_next;
     end
-    if (s_axi_awvalid && s_axi_awready) begin
+    if (address_take) begin
       write_address <= s_axi_awaddr[11:2];
     end
-    if (s_axi_wvalid && s_axi_wready) begin
+    if (data_take) begin
       write_byte0  <= s_axi_wdata[6:0];
       write_byte1  <= s_axi_wdata[14:8];
       write_bit16  <= s_axi_wdata[16];
@@ -176,14 +183,16 @@ module cdu_regs (
   logic [9:0] read_address;
   logic       rvalid_next;
   logic       read_pending_next;
+  logic       read_take;
   logic       arready_held;
   logic       rvalid_held;
 
   assign s_axi_arready = arready_held & hold_n;
   assign s_axi_rvalid  = rvalid_held & hold_n;
 
-  assign read_pending_next = s_axi_arvalid & s_axi_arready;
-  assign rvalid_next       = read_pending | (s_axi_rvalid & ~s_axi_rready);
+  assign read_take         = s_axi_arvalid & arready_held & hold_sync_n;
+  assign read_pending_next = read_take;
+  assign rvalid_next       = read_pending | (rvalid_held & ~(s_axi_rready & hold_sync_n));
 
   always_ff @(posedge clk_axi) begin
     if (!rst_n) begin
@@ -195,7 +204,7 @@ module cdu_regs (
       arready_held <= ~read_pending_next & ~rvalid_next;
       rvalid_held  <= rvalid_next;
     end
-    if (s_axi_arvalid && s_axi_arready) begin
+    if (read_take) begin
       read_address <= s_axi_araddr[11:2];
     end
   end
