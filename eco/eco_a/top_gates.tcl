@@ -33,20 +33,20 @@ if {![string match AND3x* [[$accept_gate getMaster] getName]]} {
     error "top_gates: the result transfer is not an AND3"
 }
 set reset_n [gates::pin $accept_gate A]
-if {[gates::driver [gates::unbuffered $reset_n]] ne [gates::inst _26456_ INVx*]} {
+if {[gates::driver [gates::unbuffered $reset_n]] ne [gates::inst _26653_ INVx*]} {
     error "top_gates: pin A of the result transfer is not the core reset"
 }
 
 # Skid pop of the base (deal slot), ahead of its buffers
-set deal_slot [gates::net _10423_ INVx*]
+set deal_slot [gates::net _10484_ INVx*]
 
 # The read pointer straight from its flop, ahead of the base's buffers
 set pointer_n [gates::pin $read_pointer QN]
 set pointer   [gate INVx2 pointer [list A $pointer_n]]
 
-# Sphere accept, complemented, behind two buffers for hold
-set accept_sphere_n [gates::net net19815 BUFx*]
-if {[gates::unbuffered $accept_sphere_n] ne [gates::net _11521_ NAND2x*]} {
+# Sphere accept, complemented, behind its buffer for hold
+set accept_sphere_n [gates::net net29606 BUFx*]
+if {[gates::unbuffered $accept_sphere_n] ne [gates::net _08622_ INVx*]} {
     error "top_gates: the sphere accept is not where expected"
 }
 
@@ -99,7 +99,7 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
     lappend held_n [gates::pin "$merge.held\[$cluster\]\$_SDFF_PP0_" QN]
 }
 set none_held   [gate AND4x1 none_held [list A [lindex $held_n 0] B [lindex $held_n 1] C [lindex $held_n 2] D [lindex $held_n 3]]]
-set some_held   [gate INVx1 some_held [list A $none_held]]
+set some_held   [gate NAND4xp75 some_held [list A [lindex $held_n 0] B [lindex $held_n 1] C [lindex $held_n 2] D [lindex $held_n 3]]]
 set killed_turn [gate INVx1 killed_turn [list A eco_a_killed_turn_n]]
 set killed      [gate INVx1 killed_valid [list A eco_a_killed_valid_n]]
 set taken_term  [gate OA21x2 taken_term [list A1 $killed_turn A2 $none_held B $killed]]
@@ -107,11 +107,35 @@ set taken       [gate AND2x6 taken [list A $skid_valid_n B $taken_term]]
 set taken_n     [gate INVx3 taken_n [list A $taken]]
 
 # The base's pick logic sees the skid busy while the killed result is taken,
-# so it picks no cluster then. Its term comes straight from the flops, since
-# every result bit's path runs through it.
-set waiting_n [gate AO21x1 taken_term_n [list A1 eco_a_killed_turn_n A2 $some_held B eco_a_killed_valid_n]]
-set busy_n    [gate AND2x2 skid_busy_n [list A $skid_valid_n B $waiting_n]]
+# so it picks no cluster then. Every result bit's path runs through this
+# term, so it is one gate on the flops and the held decode:
+# ~skid_valid & (~killed_valid | (~killed_turn & some_held))
+set busy_n    [gate OA221x2 skid_busy_n [list A1 eco_a_killed_valid_n A2 eco_a_killed_turn_n \
+    B1 eco_a_killed_valid_n B2 $some_held C $skid_valid_n]]
 gates::move_loads $skid_valid_n $busy_n
+
+# The flop's scan link shares a buffer with its logic loads, so it moved
+# too. It goes back onto the flop's own output.
+proc scan_inputs {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [lsearch -exact $gates::created $inst] < 0} {
+            lappend found {*}[scan_inputs [gates::out $inst]]
+        }
+    }
+    return $found
+}
+foreach iterm [scan_inputs $busy_n] {
+    lappend gates::touched [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $skid_valid_n
+}
 
 # killed_turn: set by a cluster pick, cleared by a killed transfer
 set hold_turn [gate AO22x1 turn_next [list A1 $busy_n A2 $some_held B1 $killed_turn B2 $taken_n]]
@@ -211,9 +235,9 @@ set deal_n    [gate NAND2x1 deal_pop_n [list A $deal_slot B $head_killed_n]]
 set no_kill   [gate NAND2x1 no_kill_deal [list A $deal_slot B $head_killed]]
 
 foreach {inst pin net} [list \
-        _43118_ B2 $pop _43118_ A2 $pop_n \
-        _31182_ B $pop_n _34811_ CI $pop_n \
-        _34819_ A3 $deal _34827_ A1 $deal _34819_ B2 $deal_n _34828_ A3 $deal_n] {
+        _43067_ B2 $pop _43067_ A2 $pop_n \
+        _34783_ B $pop_n _34781_ A $pop_n \
+        _34790_ A3 $deal _34796_ C1 $deal _34790_ B2 $deal_n _34797_ A3 $deal_n] {
     gates::move_pin [gates::inst $inst] $pin $net
 }
 
@@ -278,9 +302,9 @@ for {set pose 0} {$pose < 4} {incr pose} {
 # ------------------------------------------------------------------------------
 
 # The KILLED register sits in the skid's corner, whose clock leaves carry
-# about 45 sinks each at the slew limit. Its flops are spread over nearby
-# leaves, about three to a leaf and six to the half-empty leaf 151, each
-# beside a start flop of that leaf and with its weak next-state gate.
+# about 44 sinks each near the slew limit. Its flops are spread over the
+# nearest leaves, up to three to a leaf, each beside a start flop of that
+# leaf and with its weak next-state gate, near the skid bits that it reads.
 gates::place
 
 proc leaf_anchor {leaf} {
@@ -306,7 +330,7 @@ proc leaf_anchor {leaf} {
     return [list [expr {[lindex $best 1] / double($units)}] [expr {[lindex $best 2] / double($units)}]]
 }
 
-set killed_leaves {151 151 151 151 151 151 146 146 146 143 143 142 142 144 144 141 140 139}
+set killed_leaves {80 80 80 82 79 79 77 79 81 76 81 78 78 77 76 82 84 76}
 for {set bit 0} {$bit < 18} {incr bit} {
     set name [expr {$bit < 16 ? "killed_ident\[$bit\]" : "killed_pose\[[expr {$bit - 16}]\]"}]
     lassign [leaf_anchor [lindex $killed_leaves $bit]] x y

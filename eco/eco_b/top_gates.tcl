@@ -326,6 +326,8 @@ for {set bit 0} {$bit < 10} {incr bit} {
 set address_held [gates::pin [gates::inst {u_regs.address_held$_SDFF_PP0_} SDFH*] QN]
 set data_held    [gates::pin [gates::inst {u_regs.data_held$_SDFF_PP0_} SDFH*] QN]
 set pending      [gates::pin [gates::inst {u_regs.read_pending$_SDFF_PP0_} SDFH*] QN]
+set align_0      [gates::pin [gates::inst {u_axi_reset_sync.align[0]$_DFF_P_} SDFH*] QN]
+set align_1      [gates::pin [gates::inst {u_axi_reset_sync.align[1]$_DFF_P_} SDFH*] QN]
 
 set axi_reset  [sticky::reset $perf_copy]
 set core_reset [sticky::reset [gates::inst {u_counters.overflow_q[0]$_SDFF_PP0_} SDFH*]]
@@ -351,18 +353,38 @@ if {$status_unselected eq {}} {
         [list A $status_selected Y eco_b_status_unselected]]]
 }
 
-# Write of the words 0 to 15 (write_now, write_address[9:4] == 0)
-set prefix_leaves [list $address_held $data_held {*}[lrange $write_leaves 4 9]]
+# Write of the words 0 to 15 (write_now, write_address[9:4] == 0). The
+# write waits for the register block's synchronous hold, align[1:0] high.
+set prefix_leaves [list $address_held $data_held $align_0 $align_1 {*}[lrange $write_leaves 4 9]]
 set full [sticky::over $prefix_leaves]
 set prefix [expr {($full ^ [sticky::leaf $address_held]) & ($full ^ [sticky::leaf $data_held])}]
+set prefix [expr {$prefix & ($full ^ [sticky::leaf $align_0]) & ($full ^ [sticky::leaf $align_1])}]
 foreach leaf [lrange $write_leaves 4 9] {
     set prefix [expr {$prefix & [sticky::leaf $leaf]}]
 }
 set found [sticky::search $prefix_leaves $prefix]
 set word_write [sticky::pick $found 0]
 set word_write_n [sticky::pick $found 1]
+
+# Where synthesis kept no such decode, write_now alone is taken and the
+# upper address bits get two gates of their own
+set word_high {}
 if {$word_write eq {} && $word_write_n eq {}} {
-    error "sticky: no decode of write_now and write_address\[9:4\] in the start"
+    set now_leaves [list $address_held $data_held $align_0 $align_1]
+    set full [sticky::over $now_leaves]
+    set now $full
+    foreach leaf $now_leaves {
+        set now [expr {$now & ($full ^ [sticky::leaf $leaf])}]
+    }
+    set write_now [sticky::pick [sticky::search $now_leaves $now] 0]
+    if {$write_now eq {}} {
+        error "sticky: no write_now in the start"
+    }
+    lassign [lrange $write_leaves 4 9] address_4 address_5 address_6 address_7 address_8 address_9
+    set word_high [gates::out [gates::cell AND4x1_ASAP7_75t_R eco_b_word_high \
+        [list A $address_4 B $address_5 C $address_6 D $address_7 Y eco_b_word_high]]]
+    set word_write [gates::out [gates::cell AND3x1_ASAP7_75t_R eco_b_word_write \
+        [list A $write_now B $address_8 C $address_9 Y eco_b_word_write]]]
 }
 
 # ------------------------------------------------------------------------------
@@ -412,7 +434,12 @@ gates::cell $mux_master eco_b_byte7_mux [list {*}$connections Y eco_b_byte7_next
 set clear [gates::cell DFFHQNx1_ASAP7_75t_R [string map {perf_copy_request overflow_clear} [$perf_copy getName]] \
     [list CLK [gates::pin $perf_copy CLK] D eco_b_clear_next QN eco_b_clear_n]]
 lassign $write_leaves address_0 address_1 address_2 address_3
-if {$word_write ne {}} {
+if {$word_high ne {}} {
+    gates::cell NAND5xp2_ASAP7_75t_R eco_b_clear_decode \
+        [list A $word_write B $word_high C $address_0 D $address_2 E $address_3 Y eco_b_clear_decode_n]
+    gates::cell NOR4xp25_ASAP7_75t_R eco_b_clear_next \
+        [list A eco_b_clear_decode_n B $axi_reset C [gates::pin $strobe QN] D $address_1 Y eco_b_clear_next]
+} elseif {$word_write ne {}} {
     gates::cell NAND4xp25_ASAP7_75t_R eco_b_clear_decode \
         [list A $word_write B $address_0 C $address_2 D $address_3 Y eco_b_clear_decode_n]
     gates::cell NOR4xp25_ASAP7_75t_R eco_b_clear_next \
