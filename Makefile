@@ -160,6 +160,12 @@ lint:
 	    $(addprefix -v ,tb/models/asap7_cells.sv $(wildcard tb/models/fakeram7_*.v)) \
 	    $(RTL_top)
 
+# The asynchronous hold of the AXI reset reaches the five ready and valid
+# outputs alone, and no flop
+.PHONY: reset-hold
+reset-hold:
+	tests/reset_hold/reset_hold.sh . $(BUILD)/reset_hold
+
 .PHONY: bench
 bench:
 	tests/run_bench.sh
@@ -344,7 +350,7 @@ CI_STEPS        := model-check lint function-top function-cluster \
                    early-cluster early-top equiv-cluster equiv-top \
                    check-layout check-slack checks-final-netlists \
                    checks-final-shift checks-final-timing checks-final-ir \
-                   eco-lint eco-bench views-cluster
+                   reset-hold eco-lint eco-reset-hold eco-bench views-cluster
 CI_THREADS      := LAYOUT_THREADS=5 THREADS=5
 CI_ARGS_function-top     := SIGNOFF_JOBS=6
 CI_ARGS_function-cluster := SIGNOFF_JOBS=4
@@ -363,6 +369,9 @@ $(CI_DIR)/checks-final-shift.result:    $(CI_DIR)/checks-final-netlists.result
 $(CI_DIR)/checks-final-timing.result:   $(CI_DIR)/final-top.result
 $(CI_DIR)/checks-final-ir.result:       $(CI_DIR)/final-top.result
 $(CI_DIR)/views-cluster.result:         $(CI_DIR)/abstract-cluster.result
+
+# The late revisions' source copies are made once, by the lint step
+$(CI_DIR)/eco-reset-hold.result:        $(CI_DIR)/eco-lint.result
 
 $(CI_DIR)/%.result:
 	start=$$(date +%s); \

@@ -47,7 +47,7 @@ $(ECO_DIR)/$(1)/src/patched: $(ECO_DIR)/$(1)/inputs.sha256
 eco-src-$(1): $(ECO_DIR)/$(1)/src/patched
 
 # ------------------------------------------------------------------------------
-# Lint and the base testbench on the copy
+# Lint, reset hold and the base testbench on the copy
 # ------------------------------------------------------------------------------
 
 .PHONY: eco-lint-$(1)
@@ -56,6 +56,10 @@ eco-lint-$(1): $(ECO_DIR)/$(1)/src/patched
 	verilator --lint-only -Wall --top-module cdu \
 	    -v tb/models/asap7_cells.sv $$$$(printf -- '-v %s ' tb/models/fakeram7_*.v) \
 	    rtl/common/*.sv rtl/cluster/*.sv rtl/top/*.sv
+
+.PHONY: eco-reset-hold-$(1)
+eco-reset-hold-$(1): $(ECO_DIR)/$(1)/src/patched
+	tests/reset_hold/reset_hold.sh $(ECO_DIR)/$(1)/src $(ECO_DIR)/$(1)/reset_hold
 
 # The bench runs inside the copy, so its build folder is the copy's own
 .PHONY: eco-bench-$(1)
@@ -92,9 +96,17 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_source_rules,$(revision)))
 # Both revisions
 # ------------------------------------------------------------------------------
 
-.PHONY: eco-src eco-lint eco-bench
+.PHONY: eco-src eco-lint eco-reset-hold eco-bench
 eco-src: $(foreach revision,$(ECO_REVISIONS),eco-src-$(revision))
 eco-lint: $(foreach revision,$(ECO_REVISIONS),eco-lint-$(revision))
+
+# Both revisions are judged even when the first fails
+eco-reset-hold:
+	status=0; \
+	for revision in $(ECO_REVISIONS); do \
+	    $(MAKE) --no-print-directory eco-reset-hold-$$revision || status=1; \
+	done; \
+	test $$status -eq 0
 
 # One bench at a time, since each runs its own parallel jobs. Both run even
 # when the first fails.
