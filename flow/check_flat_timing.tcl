@@ -78,4 +78,50 @@ if {[is_number $hold_wns]} {
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 
+# ------------------------------------------------------------------------------
+# Reset pin to the AXI4-Lite readies and valids
+# ------------------------------------------------------------------------------
+
+# The reset hold takes these outputs low through the asynchronous clear of a
+# capture flop, whose preset and clear arcs path search leaves out unless they
+# are turned on. They are turned on only after the figures above, because the
+# SDC's bound from the reset pins would then also take these paths, against
+# the port budget. Each output must fall within one cycle of the port's
+# clock; RESET_HOLD_BOUND replaces that bound (in ps).
+set sta_preset_clear_arcs_enabled 1
+
+set held_outputs {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}
+set hold_bound   [get_property [get_clocks s_axi_aclk] period]
+if {[info exists ::env(RESET_HOLD_BOUND)]} {
+    set hold_bound $::env(RESET_HOLD_BOUND)
+}
+
+set hold_worst  {}
+set hold_report $::env(CHECK_DIR)/flat_reset_hold_$key_suffix.txt
+set file [open $hold_report w]
+puts $file [format "Data arrival from s_axi_aresetn, judged against %.0f ps (%s)." $hold_bound $label]
+puts $file "The slack below is against the SDC's bound from the reset pins less the output delay, which takes these paths only with the arcs on.\n"
+close $file
+foreach port $held_outputs {
+    set path_ends [find_timing_paths -from [get_ports s_axi_aresetn] -to [get_ports $port] -path_delay max -unconstrained]
+    if {[llength $path_ends] == 0} {
+        unreadable flat_reset_hold_$key_suffix "no path from s_axi_aresetn to $port"
+        continue
+    }
+    set delay [sta::time_sta_ui [[lindex $path_ends 0] data_arrival_time]]
+    figure reset_${port}_$key_suffix [format "%.1f ps from s_axi_aresetn (%s)" $delay $label]
+    if {$hold_worst eq "" || $delay > $hold_worst} {
+        set hold_worst $delay
+        set hold_port  $port
+    }
+    sta::redirect_file_append_begin $hold_report
+    report_checks -from [get_ports s_axi_aresetn] -to [get_ports $port] -path_delay max -unconstrained \
+        -format full -fields {slew capacitance fanout} -digits 1
+    sta::redirect_file_end
+}
+if {[is_number $hold_worst]} {
+    judge flat_reset_hold_$key_suffix [expr {$hold_worst <= $hold_bound}] \
+        [format "reset to AXI4-Lite hold %.1f ps at %s, bound %.0f ps (%s)" $hold_worst $hold_port $hold_bound $label]
+}
+
 verdict check_flat_timing
