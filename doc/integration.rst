@@ -145,9 +145,9 @@ so the register block and the forwarded clock start at one point. The chip must
 clock its AXI4-Lite master from ``s_axi_aclk`` and must not supply a clock of
 its own for that port. In shift mode the divider passes clk itself, so
 ``s_axi_aclk`` runs at 100 MHz. A core reset clears the divider, which can
-stretch one ``s_axi_aclk`` cycle by one clk cycle but never shortens one. The
-output is timed with a load of 5 fF, and a larger load on the chip delays the
-edge from which the master's budgets count.
+stretch up to two ``s_axi_aclk`` cycles, each by one clk cycle, but never
+shortens one. The output is timed with a load of 5 fF, and a larger load on the
+chip delays the edge from which the master's budgets count.
 
 The clock figures of the freeze are listed below. The limit on clock slew is
 60 ps at every clock pin.

@@ -15,13 +15,13 @@ from west to east in exactly two cycles and is not touched by the unit's logic.
 All functional ports are synchronous to ``clk`` except the ``s_axi_*`` ports,
 which are synchronous to ``s_axi_aclk`` (clk_axi, the core clock divided by two).
 A transfer on a valid/ready pair takes place at a rising clock edge at which both
-are 1. Once raised, a valid is held with its data until the transfer, and the
-AXI4-Lite ports follow the AXI rules. Every ready and valid output of the unit is
-driven from a flop, so no output depends on an input in the same cycle. The five
-AXI4-Lite ready and valid outputs are the AND of their flop and the reset
-synchronizer's hold output, so that they fall with ``s_axi_aresetn`` without a
-clock edge (section 9). Ready and valid outputs are 0 while the reset of their
-clock domain is applied.
+are 1. A valid is raised without waiting for its ready and, once raised, is held
+with its data until the transfer, and the AXI4-Lite ports follow the AXI rules.
+Every ready and valid output of the unit is driven from a flop, so no output
+depends on an input in the same cycle. The five AXI4-Lite ready and valid outputs
+are the AND of their flop and the reset synchronizer's hold output, so that they
+fall with ``s_axi_aresetn`` without a clock edge (section 9). Ready and valid
+outputs are 0 while the reset of their clock domain is applied.
 
 Budgets in the tables below are external delays against the clock at the pin. In
 shift mode all ports have 4.0 ns. The external driver of each input is a
@@ -122,7 +122,7 @@ hld_data         in  32    north clk   455 ps  node word
 cfg_parity_flip  in  1     north clk   455 ps  invert parity bit 32 on every hot-store write
 sts_visits       out 3     north clk   455 ps  hot-store visits this cycle, summed over the lanes
 sts_conflicts    out 3     north clk   455 ps  lane slots lost to bank conflicts this cycle
-sts_waits        out 3     north clk   455 ps  lane slots lost waiting for a miss or a refill this cycle
+sts_waits        out 3     north clk   455 ps  lane slots lost waiting for a miss or a sphere this cycle
 sts_empties      out 3     north clk   455 ps  lane slots with no sphere and an empty queue this cycle
 sts_parity       out 3     north clk   455 ps  hot-store parity errors this cycle
 sts_overflow     out 1     north clk   455 ps  a result with OVERFLOW left the cluster this cycle
@@ -240,10 +240,15 @@ hot store   33         even parity over bits 31:16
 
 ``sph_ready`` is 1 when the dispatcher can take a sphere, which needs a cluster
 with queue space, no load beat waiting and no load open or still being written.
-Spheres can be accepted at one a cycle. Each accepted sphere produces exactly one
-result. Results leave in completion order, so the order among spheres is free,
-and a testbench matches results to spheres by ID. ``res_ready`` may be held low
-for any time, which stalls the unit without loss.
+The unit is idle while no sphere is in flight and no load is open or being
+written. An idle unit holds ``load_ready`` at 1 and ``sph_ready`` at 0, and sets
+``sph_ready`` after an edge at which ``sph_valid`` is 1 and ``load_valid`` is 0.
+Spheres can be accepted at one a cycle. A cluster takes at most one sphere in two
+cycles, so ``sph_ready`` can be 0 for up to two cycles in a row while a cluster's
+queue is full, and never longer while two clusters have queue space. Each accepted
+sphere produces exactly one result. Results leave in completion order, so the
+order among spheres is free, and a testbench matches results to spheres by ID.
+``res_ready`` may be held low for any time, which stalls the unit without loss.
 
 5.2 Tree Loads
 --------------
@@ -252,24 +257,23 @@ A load lasts from its first beat to the beat with ``last`` set. Each beat's word
 written with its check bits into the full store and, when its address is below
 1024, with its parity bits into the hot store of each cluster. Beats are written
 in order, so a later beat to the same address wins. Node addresses that a load
-does not write keep their old contents. A load cut short by a core reset leaves
-the beats written so far in the stores, and the tree must be loaded again.
+does not write keep their old contents. A load cut short by a core reset
+(section 9) leaves the beats written so far in the stores, and the tree must be
+loaded again.
 
 The traffic arbiter in the dispatcher keeps loads and traversals apart. Its rules
 are listed below.
 
 1. The first beat of a load is accepted only when no sphere is in flight, that is,
-   when every sphere dealt to a cluster has delivered its result on ``res_*``. It
-   is accepted two edges after the last result transfer at the earliest.
+   when every accepted sphere has delivered its result on ``res_*``. It is
+   accepted two edges after the last result transfer at the earliest.
 2. While a load is open, beats are accepted at up to one a cycle.
 3. When ``load_valid`` is 1 at a rising edge of ``clk``, ``sph_ready`` is 0 after
    that edge, and it stays 0 while a load is open.
 4. After the beat with ``last`` set is accepted, ``sph_ready`` stays 0 until that
    beat is written in the full store and in all hot stores.
-5. When a sphere and a load beat are both offered to an idle unit, both can be
-   accepted at the same edge. The load goes first, and the sphere waits in the
-   dispatcher until the load's last beat is written, so it is traversed on the
-   loaded tree.
+5. When a sphere and a load beat are both offered to an idle unit, the beat is
+   accepted first, and the sphere after the load's last beat is written.
 6. A load beat that waits when a load ends starts the next load before any sphere
    is accepted. A continuous sphere stream cannot hold a load off, because a
    waiting beat closes ``sph_ready``.
@@ -289,9 +293,9 @@ outputs are unknown until two cycles after the inputs are driven.
 The register block is an AXI4-Lite slave on ``s_axi_aclk``. Addresses are byte
 addresses, and bits 1:0 are ignored. Reads of unmapped addresses return 0, writes
 to unmapped addresses and read-only registers are ignored, and all responses are
-OKAY. A write changes only the fields in bytes whose strobe is set. Counters are
-32 bits wide, wrap, and are held in ``clk`` flops that the register block reads.
-The register map is given below.
+OKAY. A write to a register other than a counter changes only the fields in bytes
+whose strobe is set. Counters are 32 bits wide, wrap, and are held in ``clk``
+flops that the register block reads. The register map is given below.
 
 ====== ============== ====== ===========================================================
 Offset Register       Access Content
@@ -311,21 +315,21 @@ Offset Register       Access Content
 0x044  PERF_CYCLES    RO     snapshot of clk cycles
 0x048  PERF_VISITS    RO     snapshot of hot-store visits
 0x04C  PERF_CONFLICTS RO     snapshot of lane slots lost to bank conflicts
-0x050  PERF_WAITS     RO     snapshot of lane slots lost waiting for a miss or a refill
+0x050  PERF_WAITS     RO     snapshot of slots lost waiting for a miss or a sphere
 0x054  PERF_EMPTIES   RO     snapshot of lane slots with no sphere and an empty queue
 ====== ============== ====== ===========================================================
 
 The access types are RO (read only), RW (read and write), RC (read, and any write
-clears the counter whatever its data), WO (write only, reads return 0) and W1C
-(a 1 written to a bit clears it). Every field is listed below with its reset value
-and the reset that sets it. Bits not listed read 0.
+clears the counter, whatever its data and strobes), WO (write only, reads return
+0) and W1C (a 1 written to a bit clears it). Every field is listed below with its
+reset value and the reset that sets it. Bits not listed read 0.
 
 ============== ======= ============== ====== =========== ============= ==============================================
 Register       Bits    Field          Access Reset value Reset by      Description
 ============== ======= ============== ====== =========== ============= ==============================================
 ID             31:0    id             RO     0x43445501  none          constant
 CTRL           0       pose_exit_en   RW     0           s_axi_aresetn enables the pose-level exit in ECO A, held without effect in the base revision
-STATUS         0       load_open      RO     0           rst_n         a load is open or its last beat is being written
+STATUS         0       load_open      RO     0           rst_n         a load is open, from its first beat to the beat with ``last`` set
 STATUS         1       in_flight      RO     0           rst_n         an accepted sphere has not yet delivered its result
 STATUS         7:4     overflow       W1C    0           rst_n         bit 4 + k: cluster k returned an OVERFLOW result, in ECO B only (section 10.3)
 ERR_INJECT     5:0     bit_a          RW     0           s_axi_aresetn codeword bit A
@@ -360,9 +364,14 @@ CNT_MISSES     a miss request leaving a cluster, including fetches after a parit
 PERF_CYCLES    every clk cycle
 PERF_VISITS    a granted hot-store read with good parity
 PERF_CONFLICTS a lane slot whose hot-store request was not granted
-PERF_WAITS     a lane slot of a context asleep for a miss or refill while the queue holds spheres, or a miss request not granted
+PERF_WAITS     a lane slot of a context asleep for a miss, of an idle context whose next sphere is being read from the queue, or of a miss request not granted
 PERF_EMPTIES   a lane slot with no sphere while the queue is empty
 ============== =================================================================================
+
+A read of an event counter returns every event that occurs three or more clk
+cycles before the edge at which its address is accepted, and none that occurs
+after its R transfer. Bits 1:0 of ``STATUS`` follow their ports within the same
+three cycles.
 
 7 Transactions on the Register Port
 ===================================
@@ -435,8 +444,11 @@ AXI4-Lite transfer in progress, which gets no response. Sphere, result and load
 traffic continue, and the counters keep counting. Neither reset affects the
 pass-through.
 
-Transfers accepted between the fall of ``rst_n`` and the edge at which the reset
-reaches the top's logic, at most five cycles later, are discarded with the rest.
+Spheres and load beats accepted between the fall of ``rst_n`` and the edge at
+which the reset reaches the top's logic, at most five cycles later, can still take
+effect. Such a sphere may still give its result and such a beat may be written
+before that edge, so a load with such a beat counts as cut short. Beats accepted
+before the fall of ``rst_n`` are written.
 ``sph_ready``, ``load_ready`` and ``res_valid`` are 0 from that edge until after
 the release.
 
@@ -457,9 +469,9 @@ retiming flops on clk_axi. The AXI4-Lite readies are therefore 0 until after the
 fifth rising edge of ``s_axi_aclk``, and no AXI4-Lite transfer takes place before
 the sixth. A master offers its first access at any time and waits for ready.
 
-A core reset clears the divider in its first cycle. This gives clk_axi a known
-phase and can stretch one ``s_axi_aclk`` cycle by one ``clk`` cycle, but never
-shortens one.
+The first cycle of a core reset and the first cycle after it each clear the
+divider. This gives clk_axi a known phase and can stretch up to two
+``s_axi_aclk`` cycles, each by one ``clk`` cycle, but never shortens one.
 
 10 Revisions
 ============
@@ -525,7 +537,8 @@ A testbench checks the results of ECO A against the rules below.
 * A KILLED result has a hit count of 0 and none of LIMIT, OVERFLOW and ERROR.
 * Every result that is not KILLED equals the reference model's result.
 * A sphere accepted after the B transfer of a write of 0 to ``CTRL[0]``, or after
-  ``s_axi_aresetn`` has been low for its minimum length, is not KILLED.
+  ``s_axi_aresetn`` has been low for its minimum length, is not KILLED while
+  ``CTRL[0]`` stays 0 until its result.
 * While ``pose_exit_en`` stays 0, the results and their timing at the ports are
   those of the base revision.
 
@@ -543,7 +556,9 @@ as follows.
 
 * Bit 4 + k reads 1 in every read whose address is accepted at or after the edge
   at which a result with OVERFLOW and cluster field k is transferred on
-  ``res_*``, until a write clears it.
+  ``res_*``, until a write clears it. The bit is set when the result leaves its
+  cluster, so a write of 1 whose B transfer comes after the acceptance of that
+  result's sphere may already have cleared it.
 * After a write of 1 to bit 4 + k, a read whose address is accepted after the
   write's B transfer returns the bit as 0, unless a result with OVERFLOW and
   cluster field k is transferred on ``res_*`` at or after the last ``clk`` edge

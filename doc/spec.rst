@@ -238,18 +238,20 @@ its prefetch register is empty. A context that exits takes the prefetched sphere
 in its next slot, so an exit costs no slot while the queue holds spheres. The
 exiting context writes its result into the lane's result FIFO.
 
-Each lane slot falls into one of the classes below, which feed the
-performance counters.
+Each lane slot is counted in at most one of the classes below, which feed the
+performance counters. Visits are counted five cycles after the other classes. A
+slot that sends a granted miss request, visits a word from the miss path, reads a
+word with a parity error, or tries a visit whose result finds the lane's result
+FIFO full is in none.
 
 ========== =========================================================================
 Slot       Meaning
 ========== =========================================================================
 visit      a granted hot-store read, counted as a visit when its parity is good
 conflict   a hot-store request that was not granted
-wait       a context asleep for a miss or a refill while the queue is not empty, or
-           a miss request that was not granted
+wait       a context asleep for a miss, an idle context whose next sphere is being
+           read from the queue, or a miss request that was not granted
 empty      no sphere in the context and none available
-miss       the slot sent a miss request (not a separate event)
 ========== =========================================================================
 
 5 Miss Path
@@ -323,25 +325,31 @@ rules as seen at the ports.
 =============== ========================================= =========================================
 State           Ports                                     Left when
 =============== ========================================= =========================================
-traffic         ``sph_ready`` follows queue space,        a load beat waits at the port, and the
-                ``load_ready`` is 1 only with no sphere   first beat is accepted once no sphere is
-                in flight                                 in flight
+idle            ``load_ready`` 1, ``sph_ready`` 0         a beat is accepted, or an edge finds
+                                                          ``sph_valid`` at 1 and ``load_valid``
+                                                          at 0
+traffic         ``sph_ready`` follows queue space at the  no sphere is in flight or offered, or a
+                clusters' rate, ``load_ready`` 0          load beat waits at the port and is
+                                                          accepted once no sphere is in flight
 load open       ``sph_ready`` 0, beats accepted at up to  the beat with ``last`` set is accepted
                 one a cycle
 load drain      ``sph_ready`` 0, ``load_ready`` 0         the last beat is written in the full
                                                           store and in all hot stores
 =============== ========================================= =========================================
 
-A sphere is in flight from the moment it is dealt to a cluster until its result
-is delivered on ``res_*``. The dispatcher learns of a delivery one cycle late,
-from a registered accept in the result merge, because ``res_ready`` arrives late
-in the cycle and reaches only the port register, the skid register and that
-flop. A sphere accepted in the same cycle as the first beat of a load stays in
-the dispatcher's skid register until the load drains, so the load goes first
-and the sphere is traversed on the loaded tree. A load beat that
-waits when the load drains starts the next load at once. Spheres therefore never
-meet a half-written tree, and a steady stream of spheres cannot hold a load off,
-because a waiting beat closes ``sph_ready`` from the next cycle on.
+A cluster takes at most one sphere in two cycles, which bounds the gaps in
+``sph_ready`` as the interface, section 5.1, gives. A sphere is in flight from
+its acceptance until its result is delivered on ``res_*``. The dispatcher learns
+of a delivery one cycle late, from a registered accept in the result merge,
+because ``res_ready`` arrives late in the cycle and reaches only the port
+register, the skid register and that flop.
+
+The unit rests in the idle state, so a beat offered together with a sphere is
+accepted first. The sphere waits at the port until the load drains, and is then
+traversed on the loaded tree. A load beat that waits when the load drains starts
+the next load at once. Spheres therefore never meet a half-written tree, and a
+steady stream of spheres cannot hold a load off, because a waiting beat closes
+``sph_ready`` from the next cycle on.
 
 7 Pass-Through
 ==============
