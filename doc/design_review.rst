@@ -55,8 +55,8 @@ recorded in runs/ and in the README, not here.
      - run: trial synthesis at LANES 4 and 5, placed-cell count in make signoff.
    * - The reset synchronizer's output asserted in the middle of a cycle and reached the synchronous logic and the divider as data, unsynchronized.
      - high
-     - Two retiming flops follow each synchronizer, so assertion is synchronous too. The minimum reset length of 8 clk cycles covers them.
-     - test: reset_core, reset_axi, reset_both.
+     - Two retiming flops follow each synchronizer, so assertion is synchronous too. The minimum reset length of 8 clk cycles covers them. The register block's hold output, which falls with ``s_axi_aresetn`` without a clock edge, gates only its five ready and valid outputs. Its flops take a copy that falls at the first edge after the pin, and a transfer taken at that edge never completes.
+     - test: reset_core, reset_axi, reset_both. run: the reset hold check (no flop's data or enable depends on the asynchronous hold, every revision) and the pin-to-output delay in flat timing.
    * - A sphere could be accepted between two beats of a tree load and traverse a half-written tree.
      - high
      - A load lasts until the beat with ``last`` (``load_data`` bit 47), and ``sph_ready`` stays 0 until that beat is written in every store.

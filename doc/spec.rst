@@ -338,7 +338,10 @@ load drain      ``sph_ready`` 0, ``load_ready`` 0         the last beat is writt
 =============== ========================================= =========================================
 
 A cluster takes at most one sphere in two cycles, which bounds the gaps in
-``sph_ready`` as the interface, section 5.1, gives. A sphere is in flight from
+``sph_ready`` as the interface, section 5.1, gives. The dispatcher's round robin
+leaves out the cluster whose offer is taken at the same edge, since that
+cluster's ready for the next sphere is known only after the edge, so a sphere is
+dealt to another cluster with queue space when there is one. A sphere is in flight from
 its acceptance until its result is delivered on ``res_*``. The dispatcher learns
 of a delivery one cycle late, from a registered accept in the result merge,
 because ``res_ready`` arrives late in the cycle and reaches only the port
@@ -444,8 +447,12 @@ without a clock edge, and rises with the synchronized reset, so these outputs ar
 0 from the fall of ``s_axi_aresetn`` until the register block has left reset.
 This holds also while clk_axi has no known phase, in which case the register block
 takes its reset in the clk_axi edges that follow the divider's clear, before
-``hold_n`` rises. The register block's handshakes use the held outputs, so it
-accepts no transfer that the master does not see. The core domain's outputs keep
+``hold_n`` rises. No flop of the register block samples ``hold_n``. Its
+handshakes, capture enables and writes take a second wrapper output, the AND of
+the first and last retiming flops, which falls at the first clk_axi edge after
+the pin and rises with the synchronized reset. A transfer taken at that edge,
+which the master may not have seen, is therefore never completed, and every flop
+of the block sees the fall at the same edge. The core domain's outputs keep
 their flops alone and fall within five cycles of the pin, as the interface
 specification, section 9, gives.
 
@@ -798,7 +805,9 @@ visit's own outcome, and the result passes the lane's result FIFO and the
 cluster's result arbiter like any other. A context asleep for a miss keeps waiting
 for its word and ends at the visit that uses it, so the fill buffer never delivers
 a word into a later sphere. A slot whose bank request was not granted is not a
-visit and ends nothing.
+visit and ends nothing. A visit that ends its sphere writes no stack entry, so an
+exit held because the lane's result FIFO is full and repeated in the context's
+next slot sees the same stack, whether or not the kill bit is still set then.
 
 A KILLED result carries the sphere's ID and tag, a hit count of 0 and no other
 flag. Its cluster field names the cluster that ended it, and is 0 when the
