@@ -1333,10 +1333,12 @@ module cdu_tb;
   // Sustained workload
   // ==========================================================================
 
-  localparam int WINDOW = 2000;
+  localparam int WINDOW      = 2000;
+  localparam int FULL_STEADY = 64;
 
   task automatic test_workload();
-    int          blocked;
+    int          held;
+    int          steady;
     int          start_cycle;
     int          end_cycle;
     bit          aborted;
@@ -1364,13 +1366,21 @@ module cdu_tb;
     lane_count = empties / (end_cycle - start_cycle);
     send_all_spheres();
 
-    // queues full: the dispatcher stops taking spheres
-    blocked = 0;
-    while (blocked < 16 && cycle < 100000) begin
+    // queues full: the unit holds all the spheres it can, so the count in
+    // flight stops rising. The port itself stalls only briefly, since every
+    // entry that a lane frees takes the next sphere.
+    held   = 0;
+    steady = 0;
+    while (steady < FULL_STEADY) begin
       @(negedge clk);
-      blocked = (sph_valid === 1'b1 && sph_ready !== 1'b1) ? blocked + 1 : 0;
+      if (u_scoreboard.outstanding > held) begin
+        held   = u_scoreboard.outstanding;
+        steady = 0;
+      end else if (held > 0) begin
+        steady++;
+      end
     end
-    $display("cycle %0d: queues full after %0d spheres", cycle, u_scoreboard.accepted_total);
+    $display("cycle %0d: queues full after %0d spheres, %0d in flight", cycle, u_scoreboard.accepted_total, held);
 
     u_axi.write_full(REG_PERF_CTRL, 32'd3, TOGETHER, 0, 0, aborted, start_cycle);
     check_register(REG_STATUS, 32'd2, "STATUS with spheres in flight");

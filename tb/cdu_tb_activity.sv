@@ -3,19 +3,19 @@
 // ============================================================================
 
 // Bound into the bench for the activity run alone. With
-// +activity_vcd=FILE it waits until the unit stops taking spheres for 16
-// cycles, the bench's own sign of full queues, then dumps the unit for
-// +activity_cycles=N cycles of clk and ends the run, so that the dump
-// holds neither the reset nor the node-store load.
+// +activity_vcd=FILE it waits until the count of spheres in flight has not
+// risen for 64 cycles, the bench's own sign of full queues, then dumps the
+// unit for +activity_cycles=N cycles of clk and ends the run, so that the
+// dump holds neither the reset nor the node-store load.
 module cdu_tb_activity (
   input logic clk,
-  input logic sph_valid,
-  input logic sph_ready
+  input int   in_flight
 );
 
   string path;
   int    cycles;
-  int    blocked;
+  int    held;
+  int    steady;
   int    cycle;
 
   always @(posedge clk) begin
@@ -28,10 +28,16 @@ module cdu_tb_activity (
       if (!$value$plusargs("activity_cycles=%d", cycles)) begin
         cycles = 2000;
       end
-      blocked = 0;
-      while (blocked < 16) begin
+      held   = 0;
+      steady = 0;
+      while (steady < 64) begin
         @(negedge clk);
-        blocked = (sph_valid === 1'b1 && sph_ready !== 1'b1) ? blocked + 1 : 0;
+        if (in_flight > held) begin
+          held   = in_flight;
+          steady = 0;
+        end else if (held > 0) begin
+          steady++;
+        end
       end
       @(posedge clk);
       $display("activity: dump of %0d cycles from cycle %0d", cycles, cycle);
@@ -48,6 +54,5 @@ endmodule
 
 bind cdu_tb cdu_tb_activity u_activity (
   .clk       (clk),
-  .sph_valid (sph_valid),
-  .sph_ready (sph_ready)
+  .in_flight (u_scoreboard.outstanding)
 );
