@@ -56,3 +56,8 @@ tb/cdu_tb_miss_probe.sv
 // bound into the cluster's units for the same reason
 tb/cdu_tb_miss_order.sv
 tb/cdu_tb_load_apart.sv
+
+// fill level of every sphere queue, and the stall check of the sphere port
+// that reads it, kept out of the sign-off bench for the same reason
+tb/cdu_tb_queue_fill.sv
+tb/cdu_tb_dispatch_stall.sv

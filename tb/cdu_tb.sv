@@ -1329,6 +1329,8 @@ module cdu_tb;
              u_scoreboard.cluster_results[2], u_scoreboard.cluster_results[3]);
   endtask
 
+  `include "tb/cdu_tb_dispatch_tests.svh"
+
   // ==========================================================================
   // Sustained workload
   // ==========================================================================
@@ -1613,6 +1615,7 @@ module cdu_tb;
       "directed":    test_directed();
       "random":      test_random();
       "random_miss": test_case("random_miss", 30, 5, 60);
+      "dispatch":    test_dispatch(seed);
       "miss_bank":   test_miss_bank();
       "ecc":         test_case("ecc", 15, 5, 80);
       "reset_core":  test_reset_core();

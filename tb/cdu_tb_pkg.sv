@@ -68,6 +68,22 @@ package cdu_tb_pkg;
   int miss_latency_count [4][16];
 
   // --------------------------------------------------------------------------
+  // Sphere dispatch
+  // --------------------------------------------------------------------------
+
+  localparam int QUEUE_ENTRIES = 128;
+
+  // Spheres in each cluster's queue, written by the queue probe between clock
+  // edges; -1 while unknown or without the probe
+  int queue_fill [4] = '{-1, -1, -1, -1};
+
+  // Cycles the dispatch stall check judged, its longest stall and the queue
+  // fills at that stall's end
+  int dispatch_judged        = 0;
+  int dispatch_stall_longest = 0;
+  int dispatch_stall_fill    [4];
+
+  // --------------------------------------------------------------------------
   // Error count
   // --------------------------------------------------------------------------
 

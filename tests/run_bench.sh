@@ -17,6 +17,7 @@ runs=(
     "+test=directed"
     "+test=random +seed=1"
     "+test=random_miss +seed=2"
+    "+test=dispatch"
     "+test=miss_bank"
     "+test=ecc"
     "+test=reset_core"
