@@ -537,7 +537,7 @@ diff -ruN a/tb/cdu_tb_pose_exit.sv b/tb/cdu_tb_pose_exit.sv
 diff -ruN a/tb/cdu_tb_pose_exit_tests.svh b/tb/cdu_tb_pose_exit_tests.svh
 --- a/tb/cdu_tb_pose_exit_tests.svh
 +++ b/tb/cdu_tb_pose_exit_tests.svh
-@@ -0,0 +1,537 @@
+@@ -0,0 +1,659 @@
 +// ============================================================================
 +// cdu_tb_pose_exit_tests.svh  Tests of the pose-level exit
 +// ============================================================================
@@ -974,6 +974,126 @@ diff -ruN a/tb/cdu_tb_pose_exit_tests.svh b/tb/cdu_tb_pose_exit_tests.svh
 +  endtask
 +
 +  // --------------------------------------------------------------------------
++  // Enable falling while killed exits wait on the result port
++  // --------------------------------------------------------------------------
++
++  localparam int HELD_SPHERES = 140;
++  localparam int HELD_TAG     = 1;
++  localparam int HELD_ROUNDS  = 3;
++  localparam int HELD_DEPTH   = 100;
++
++  // A kill exit held on a full result FIFO repeats its visit in the next slot
++  // of its context. Once the enable has fallen, the repeat is an ordinary
++  // visit, so it must find the stack as the first visit found it.
++  task automatic test_held_exit(input bit by_reset);
++    int          trigger;
++    int          long_spheres [$];
++    int          threshold;
++    int          arm_before;
++    int          killed_before;
++    int          killed_held;
++    int          results_held;
++    int          flight_held;
++    int          killed_after;
++    int          traversed;
++    int          event_cycle;
++    logic [31:0] random_state;
++
++    read_case("random_miss");
++    u_west.start(50);
++    u_east.set_delay(2);
++    reset_start();
++    set_pressure(0, 0, 100);
++    load_tree();
++
++    // a first sphere that hits within a few visits, then the spheres with
++    // the most visits, which fill every context and sleep on misses
++    trigger = -1;
++    for (int i = 0; i < sphere_count && trigger < 0; i++) begin
++      if (expected_words[i][47:32] <= 6 && expected_words[i][21:18] != 4'd0 && expected_words[i][25:22] == 4'd0) begin
++        trigger = i;
++      end
++    end
++    threshold = 400;
++    while (long_spheres.size() < HELD_SPHERES && threshold > 0) begin
++      threshold--;
++      long_spheres.delete();
++      for (int i = 0; i < sphere_count && long_spheres.size() < HELD_SPHERES; i++) begin
++        if (i != trigger && expected_words[i][47:32] >= threshold) begin
++          long_spheres.push_back(i);
++        end
++      end
++    end
++    if (trigger < 0 || long_spheres.size() < HELD_SPHERES) begin
++      report_error("held exit: random_miss lacks the spheres of the test");
++      return;
++    end
++    $display("held exit: first sphere %0d of %0d visits, %0d spheres of %0d visits or more",
++             sphere_words[trigger][79:64], expected_words[trigger][47:32], HELD_SPHERES, threshold);
++
++    random_state = 32'h0000_5EED;
++    for (int round = 0; round < HELD_ROUNDS; round++) begin
++      u_axi.write(REG_CTRL, 32'd1);
++      arm_before    = u_pose_exit.arm_count[HELD_TAG];
++      killed_before = u_pose_exit.killed_by_tag[HELD_TAG];
++
++      // The first sphere's result waits at the port until every sphere of
++      // the pose is in a context or a queue and well into its traversal, so
++      // that the kill finds visits that pop the stack.
++      send_posed(trigger, HELD_TAG, 1'b1);
++      hold_result_port("held exit");
++      foreach (long_spheres[i]) begin
++        send_posed(long_spheres[i], HELD_TAG, 1'b0);
++      end
++      wait_queue_sent();
++      wait_cycles(HELD_DEPTH);
++      pass_one_result();
++      wait_cycles(1);
++      if (u_pose_exit.arm_count[HELD_TAG] == arm_before) begin
++        report_error($sformatf("held exit round %0d: the first sphere's hit was not delivered", round));
++      end
++
++      // KILLED results fill the lanes' FIFOs while the port is held
++      for (int stretch = 0; stretch < round; stretch++) begin
++        random_state = next_random(random_state);
++        wait_cycles(20 + random_state % 41);
++        u_scoreboard.set_ready_percent(100);
++        random_state = next_random(random_state);
++        wait_cycles(10 + random_state % 21);
++        u_scoreboard.set_ready_percent(0);
++      end
++      random_state = next_random(random_state);
++      wait_cycles(20 + random_state % 41);
++
++      // the enable falls behind the held exits
++      killed_held  = u_pose_exit.killed_by_tag[HELD_TAG];
++      results_held = u_pose_exit.results_by_tag[HELD_TAG];
++      flight_held  = u_pose_exit.flight[HELD_TAG];
++      event_cycle = cycle;
++      if (by_reset) begin
++        axi_reset(1'b1);
++      end else begin
++        u_axi.write(REG_CTRL, 32'd0);
++      end
++      wait_cycles(16);
++      u_scoreboard.set_ready_percent(100);
++      drain("held exit");
++
++      // KILLED results still held when the enable fell, and spheres of the
++      // pose that then ended without KILLED, which the model judges
++      killed_after = u_pose_exit.killed_by_tag[HELD_TAG] - killed_held;
++      traversed    = u_pose_exit.results_by_tag[HELD_TAG] - results_held - killed_after;
++      $display("held exit round %0d: enable off at cycle %0d with %0d spheres in flight, %0d KILLED results before it, %0d after it, %0d traversed",
++               round, event_cycle, flight_held, killed_held - killed_before, killed_after, traversed);
++      if (killed_after == 0 || traversed == 0) begin
++        report_error($sformatf("held exit round %0d: %0d KILLED results held when the enable fell and %0d spheres traversed after it",
++                               round, killed_after, traversed));
++      end
++    end
++    check_event_counts();
++  endtask
++
++  // --------------------------------------------------------------------------
 +  // Enable falling and resets in mid-kill
 +  // --------------------------------------------------------------------------
 +
@@ -1069,6 +1189,8 @@ diff -ruN a/tb/cdu_tb_pose_exit_tests.svh b/tb/cdu_tb_pose_exit_tests.svh
 +    case (name)
 +      "pose_exit":        test_pose_exit();
 +      "pose_exit_timing": test_pose_exit_timing();
++      "held_exit_write":  test_held_exit(1'b0);
++      "held_exit_reset":  test_held_exit(1'b1);
 +      "pose_exit_reset":  test_pose_exit_reset();
 +      "pose_rule":        test_pose_rule();
 +      "pose_exit_miss":   test_pose_exit_miss();
@@ -1115,12 +1237,14 @@ diff -ruN a/tb/cdu_tb_stream_driver.sv b/tb/cdu_tb_stream_driver.sv
 diff -ruN a/tests/run_bench.sh b/tests/run_bench.sh
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -26,6 +26,11 @@
+@@ -26,6 +26,13 @@
      "+test=regs"
      "+test=load_arb"
      "+test=workload"
 +    "+test=pose_exit"
 +    "+test=pose_exit_timing"
++    "+test=held_exit_write"
++    "+test=held_exit_reset"
 +    "+test=pose_exit_reset"
 +    "+test=pose_exit_miss"
 +    "+test=pose_rule"
