@@ -117,6 +117,6 @@ reason = "reserved bits of the writable registers CTRL, ERR_INJECT and PERF_CTRL
 
 [[crossing]]
 scheme = "static"
-from   = ["u_cluster*.res_data[26]", "u_cluster*.res_data[27]", "u_cluster*.res_data[28]", "u_cluster*.res_data[29]", "u_cluster*.res_data[30]", "u_cluster*.res_data[31]"]
+from   = ["u_cluster*.res_data[28]", "u_cluster*.res_data[29]", "u_cluster*.res_data[30]", "u_cluster*.res_data[31]"]
 to     = ["u_result_merge.held_data"]
-reason = "bits 31:26 of each cluster's result are tied low in the cluster, so its timing view gives them no arc and they read as asynchronous"
+reason = "bits 31:28 of each cluster's result are reserved and tied low in the cluster, so its timing view gives them no arc and they read as asynchronous; the merge writes the cluster field, bits 27:26, itself and does not read them from the cluster"
