@@ -1,0 +1,122 @@
+===========================================
+Design Faults Mended After the Late Changes
+===========================================
+
+Four faults were mended in one layout pass: an ECO A lane fault at the
+cluster, a dispatcher fault and a register block fault at the top of every
+revision, and the hand-off SDC of every revision. The crossing entry of the
+clusters' result buses in the top's sign-off configurations was narrowed in
+the same pass. The base top was laid out again from its mended RTL, the ECO
+A cluster took the mended lane as a netlist update on the unchanged base
+cluster, and both gate patches of the top were ported to the new base top.
+Figures are from the flow's logs and ``make eco-report`` in the build of
+``86004cf``, whose layouts are those of every later commit of this record.
+
+1 Faults and Mends
+==================
+
+ECO A lane, a killed visit repeated after the enable falls. A visit whose
+kill bit was set exited as KILLED and still wrote its stack entry, so a pop
+removed the next pending child. With the lane's result FIFO full the exit
+was held and the visit repeated in the context's next slot. When ``CTRL[0]``
+had been written 0 (or the register block reset) in between, the repeat was
+an ordinary visit on a stack that had lost a child, and it returned too few
+hits without KILLED. A visit that ends its sphere now writes no stack entry
+(``n_write_enable`` follows ``c_active && !c_exit``), so a held and repeated
+exit always sees the same stack. The ECO A bench runs ``held_exit_write`` and
+``held_exit_reset`` fail with the lane unmended (first line: ``sphere 50151:
+result 0425c3e7, expected 002dc3e7``, 9 hits against 11) and pass after.
+
+Dispatcher, a cluster offered a sphere again while it takes one. The round
+robin picked from ``cluster_ready``, which is still 1 for the cluster whose
+offer is transferred at that edge. With no other cluster ready it picked
+that cluster again, held ``cluster_valid`` on it while its queue was full,
+and ``sph_ready`` fell with space in other clusters. The pick now leaves
+that cluster out. The bench's stall check fails when ``sph_ready`` is 0 for
+three cycles in a row while two queues have space. With the old dispatcher
+the new ``dispatch`` run fails at cycle 13,694 (``sph_ready 0 for 3 cycles
+while clusters 0 to 3 hold 128 127 128 126 spheres``); the longest stalls of
+seeds 1 to 3 were 215, 273 and 213 cycles. With the mend the longest is 2
+cycles over seeds 1 to 6. The workload run took a blocked sphere port as its
+sign of full queues, which the mended dispatcher no longer gives; it now
+waits until the count of spheres in flight stops rising (658 spheres at
+cycle 2,407), and reads 12.006 hot-store visits a cycle in place of 12.07.
+
+Register block, the asynchronous reset hold in its logic. The hold output of
+the block's reset synchronizer falls with ``s_axi_aresetn`` without a clock
+edge, and the gated readies fed the handshake and capture enables, so one
+flop could see the fall before an edge and another after it, and a clear or
+snapshot of a write that the master never saw could follow. The hold now
+gates the five ready and valid outputs alone. The block's flops take a copy
+that falls at the first clk_axi edge after the pin (``hold_sync_n``, the
+AND of the two retiming flops), and a write taken at that edge does not
+complete. ``make reset-hold`` and ``make eco-reset-hold`` trace the hold's
+combinational fan-out in each revision's RTL and pass only when it reaches
+the five outputs and nothing else. Before the mend they name 14 flops of
+``u_regs`` (address_held, data_held, write_address, write_byte0 and ten
+more). The flat timing check now also times the pin-to-output path with the
+timer's preset and clear arcs on: 285.2 ps at SS and 133.6 ps at FF at
+most, against one clk_axi cycle (1,818 ps) in functional mode.
+
+Hand-off SDC. Each SDC sources the sign-off command's own helper and sets
+its port budgets from the clock arrival at a register, so the chip team's
+timer stopped at that line. The hand-off folders now take SDC files written
+from the sign-off SDC with every budget as the timer holds it after the
+clock tree (section 3).
+
+The crossing entry ``u_cluster*.res_data`` to ``u_result_merge.held_data``
+named the whole bus, so it waived the live bits 25:0 as well. It now names
+bits 26 to 31 alone, as the cluster's own configurations do.
+
+2 Layouts
+=========
+
+The base cluster is unchanged and rebuilds byte-identical. The table below
+gives each changed layout as the flow reports it after routing and fill.
+
+==================== ======================= ================ ===============
+Layout               Cells changed (budget)  Setup, hold (ps) Router DRC
+==================== ======================= ================ ===============
+base top, new run    new layout              +20.70, +20.01   0
+ECO A cluster        107 of 350              +20.99, +5.12    0
+ECO A top            178 of 231              +20.69, +19.99   0
+ECO A+B top          32 of 231               +20.68, +5.94    0
+==================== ======================= ================ ===============
+
+The ECO A cluster's netlist update adds 95 cells, removes 11 and resizes
+one; the mend itself changes five cells fewer than the lane of ``b6b69ac``
+(112). The ECO A top's patch adds 162 cells and removes the 16 tie cells of
+``spare_in``, and the ECO A+B patch adds 29 and removes 3.
+
+The first port of the ECO A patch kept its four-gate skid-busy term
+(AND4, inverter, AO21, AND2 on the held flags and the new flops). On the new
+base every result bit's path runs through it, and routing read -25.80 ps at
+``u_result_merge.res_data[30]``:
+
+::
+
+   eco: routed setup -25.80 ps, hold 19.84 ps
+   u_result_merge.res_data[30]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1596.17 1621.97  -25.80 (VIOLATED)
+
+The repair that follows a miss then buffered 72 nets of the base, resized 15
+cells and moved 61, so the change came to 326 cells of 231. The term is now
+one OA221 on the flops and a NAND4 of the held flags (the path from
+``held[2]`` lost about 65 ps), and the second port routed at +20.69 ps with
+no repair. The merge's ``skid_valid`` flop shares a buffer between its scan
+link and its logic here, so the patch puts the link back on the flop after
+the loads move; the first port left one chain broken at that buffer, which
+the final stage's chain walk stopped on.
+
+The ECO B patch found the write decode of the freeze's top, which the new
+base does not have. It now takes ``write_now`` (with the synchronous hold)
+and adds two gates for the upper address bits.
+
+3 Hand-off SDC
+==============
+
+Filled in by the hand-off run below.
+
+4 Sign-off Runs
+===============
+
+Filled in by the runs below.
