@@ -5,14 +5,18 @@
 #
 # Usage: flow/check_handoff.py --folder DIR --report LEVEL=REPORT.json...
 #            --pair HANDOFF_FILE=BUILD_FILE:LEVEL[+LEVEL]...
+#            --written HANDOFF_FILE=SOURCE:LEVEL:MARKER...
 #            --unread HANDOFF_FILE:REASON...
 #
 # The sign-off command records the checksum of every file it reads. Each
 # pair names a hand-off file, the build file it was copied from and the
 # levels whose sign-off reports must show that build file with the same
 # checksum. The cluster's views and GDS are read by the top's run, so the
-# top was timed against exactly the views that are handed off. Every file
-# of the folder is either paired or listed as unread with its reason.
+# top was timed against exactly the views that are handed off. A written
+# file is no copy: its source must be the file that the level's sign-off
+# read, and the marker of the check that compared the two must hold the
+# written file's checksum. Every file of the folder is paired, written or
+# listed as unread with its reason.
 import argparse
 import hashlib
 import json
@@ -46,6 +50,7 @@ def main():
     parser.add_argument('--name', required=True)
     parser.add_argument('--report', action='append', default=[])
     parser.add_argument('--pair', action='append', default=[])
+    parser.add_argument('--written', action='append', default=[])
     parser.add_argument('--unread', action='append', default=[])
     args = parser.parse_args()
 
@@ -98,6 +103,34 @@ def main():
             else:
                 print(f'{args.name}: {handoff} is {build} as the {level} sign-off read it')
 
+    # Hand-off files written from signed-off sources
+    for entry in args.written:
+        handoff, rest = entry.split('=', 1)
+        source, level, marker = rest.split(':')
+        handoff = os.path.normpath(handoff)
+        judged.add(handoff)
+        expected = manifest.get(handoff)
+        if expected is None:
+            failures.append(f'{handoff}: not in the hand-off folder')
+            continue
+        if level not in reports:
+            raise ValueError(f'no report given for level {level}')
+        recorded = reports[level]['inputs'].get(source)
+        if recorded is None:
+            failures.append(f'{handoff}: the {level} sign-off did not read {source}')
+        elif recorded != sha256(source):
+            failures.append(f'{handoff}: {source} differs from the file that the {level} sign-off read')
+        elif not os.path.exists(marker):
+            failures.append(f'{handoff}: no check passed it ({marker} is missing)')
+        else:
+            with open(marker) as handle:
+                checked = handle.read().split()
+            if not checked or checked[0] != expected:
+                failures.append(f'{handoff}: differs from the file that passed {marker}')
+            else:
+                print(f'{args.name}: {handoff} written from {source} as the {level} sign-off read it, '
+                      f'its budgets compared in a plain session ({marker})')
+
     for entry in args.unread:
         handoff, reason = entry.split(':', 1)
         handoff = os.path.normpath(handoff)
@@ -111,8 +144,9 @@ def main():
 
     for failure in failures:
         print(f'{args.name}: FAIL {failure}')
-    paired = len(judged) - len(args.unread)
-    print(f'{args.name}: {paired} files as signed off, {len(args.unread)} not read by sign-off, {len(failures)} failures')
+    paired = len(judged) - len(args.written) - len(args.unread)
+    print(f'{args.name}: {paired} files as signed off, {len(args.written)} written from signed-off sources, '
+          f'{len(args.unread)} not read by sign-off, {len(failures)} failures')
     print(f'{args.name}: {"FAIL" if failures else "PASS"}')
     return 1 if failures else 0
 

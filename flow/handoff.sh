@@ -3,7 +3,7 @@
 # handoff.sh  Hand-off folder of one revision
 # ==============================================================================
 #
-# Usage: flow/handoff.sh OUTPUT REVISION DESIGN=FOLDER:STAGE:FUNC_SDC:SHIFT_SDC...
+# Usage: flow/handoff.sh OUTPUT REVISION DESIGN=FOLDER:STAGE...
 set -euo pipefail
 
 output=$1
@@ -15,7 +15,7 @@ mkdir -p "$output"
 
 for entry in "$@"; do
     design=${entry%%=*}
-    IFS=: read -r folder stage func_sdc shift_sdc <<< "${entry#*=}"
+    IFS=: read -r folder stage <<< "${entry#*=}"
     target=$output/$design
     mkdir -p "$target"
 
@@ -26,9 +26,11 @@ for entry in "$@"; do
         cp "$folder/abstract/${design}_$corner.lib" "$target/${design}_$corner.lib"
         # One set of extraction rules serves every corner
         cp "$folder/$stage.spef" "$target/${design}_$corner.spef"
+        # Constraints of each mode at this corner
+        for mode in func shift; do
+            cp "$folder/sdc/${design}_${mode}_$corner.sdc" "$target/${design}_${mode}_$corner.sdc"
+        done
     done
-    cp "$func_sdc" "$target/${design}_func.sdc"
-    cp "$shift_sdc" "$target/${design}_shift.sdc"
 done
 
 # Contents with their checksums and the commit they were built from
