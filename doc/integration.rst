@@ -56,26 +56,39 @@ LEF             abstract of ``cdu`` with its signal and supply pins
 Liberty         timing views of ``cdu`` at the SS, TT and FF corners
 netlist         routed Verilog netlist
 SPEF            extracted parasitics, one file per corner
-SDC             constraints of each mode, func and shift
+SDC             constraints of each mode (func, shift) at each corner
 =============== ============================================================
 
 ``make handoff`` builds these views for each revision into
 ``build/handoff/REVISION/``, where REVISION is ``base``, ``eco_a`` or
 ``eco_ab``, with a folder for each level (``cdu/cdu.gds``, ``cdu.lef``,
-``cdu.v``, ``cdu_SS.lib``, ``cdu_SS.spef``, ``cdu_func.sdc`` and so on, and the
-same for ``cdu_cluster``). The kit has one set of extraction rules, so the SPEF
+``cdu.v``, ``cdu_SS.lib``, ``cdu_SS.spef``, ``cdu_func_SS.sdc`` and so on, and
+the same for ``cdu_cluster``). The kit has one set of extraction rules, so the SPEF
 of each corner is the same extraction under the corner's name. The SS corner is 0.63 V and 100 C, TT is 0.70 V and FF is 0.77 V.
 The memories have a typical timing view only, which every corner reads with a
 10% derate, so timing that rests on them is an estimate. Each timing view is
 written in a session of its own corner, from the func constraints without
 their driving cells, and leaves out path exceptions given with ``-through`` or
 ``-to``, so it can be tighter than the block. Each folder holds a manifest with
-the checksum of every file and the commit it was built from. ``make
-check-handoff`` compares each folder with the checksums that the sign-off
-runs of its revision recorded for the files they read. The GDS of both
-levels, the cluster's LEF and Liberty views and the SDC files must be the
-files that were signed off, so the top was timed against exactly the
-cluster views that are handed off. The netlists, the SPEF and the top's own
+the checksum of every file and the commit it was built from.
+
+Each SDC was written by the timer from the block's constraints, read on the
+routed layout of its corner with the SPEF and the clock tree built, as the
+sign-off reads them. Every port budget names the register clock pin that it
+counts from at that corner (``-reference_pin``), so the file needs no script
+of the sign-off's and gives the signed-off budgets when it is timed with the
+folder's netlist and SPEF of the same corner.
+
+``make check-handoff`` compares each folder with the checksums that the
+sign-off runs of its revision recorded for the files they read. The GDS of
+both levels and the cluster's LEF and Liberty views must be the files that
+were signed off, so the top was timed against exactly the cluster views
+that are handed off. The SDC files must be written from the constraints
+that were signed off and must pass ``make check-handoff-sdc``, which reads
+each one in a plain OpenSTA session with the folder's netlist, SPEF and
+cluster views and compares every port delay, its clock and reference pin,
+every port arrival and required time and every other constraint with the
+writing session, within 0.1 ps. The netlists, the SPEF and the top's own
 views are not read by a sign-off run and are listed as such. The memories have
 no layout, so the GDS holds their outlines as empty cells, and the chip merges
 the memories' own layouts.
