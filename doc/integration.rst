@@ -73,11 +73,13 @@ their driving cells, and leaves out path exceptions given with ``-through`` or
 the checksum of every file and the commit it was built from.
 
 Each SDC was written by the timer from the block's constraints, read on the
-routed layout of its corner with the SPEF and the clock tree built, as the
-sign-off reads them. Every port budget names the register clock pin that it
-counts from at that corner (``-reference_pin``), so the file needs no script
-of the sign-off's and gives the signed-off budgets when it is timed with the
-folder's netlist and SPEF of the same corner.
+routed layout of its corner with the folder's SPEF and the clock tree built,
+as the sign-off reads them. Every port budget names the register clock pin
+that it counts from at that corner (``-reference_pin``), so the file needs
+no script of the sign-off's and is timed with the folder's netlist and SPEF
+of the same corner. The sign-off extracts its own parasitics and chose
+other registers, whose late arrivals on the folder's SPEF differ by up to
+3.4 ps on the base cluster (``runs/handoff_sdc.rst``).
 
 ``make check-handoff`` compares each folder with the checksums that the
 sign-off runs of its revision recorded for the files they read. The GDS of
