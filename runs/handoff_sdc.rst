@@ -96,7 +96,9 @@ files one session at a time, and the late revisions' 18 files took 24
 minutes in two sessions side by side. A writing session of the top holds
 3.3 GB and one of the cluster 1.7 GB. The check of the base folder with the
 self-test took 9 minutes, and that of both late folders 9 minutes, two
-sessions side by side.
+sessions side by side. ``make handoff check-handoff-sdc`` at ``2a2123b``,
+with the folders written afresh, passed all 36 files and the self-test in
+14 minutes.
 
 4 Not Checked
 =============
