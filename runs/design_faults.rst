@@ -114,9 +114,44 @@ and adds two gates for the upper address bits.
 3 Hand-off SDC
 ==============
 
-Filled in by the hand-off run below.
+The hand-off SDC is written by the timer after the clock tree, one file a
+mode and corner, and read back in a plain OpenSTA session
+(``runs/handoff_sdc.rst``).
 
 4 Sign-off Runs
 ===============
 
-Filled in by the runs below.
+Each run is a whole run (``make signoff-LEVEL``), one at a time, with the
+peak memory of its process tree.
+
+=== ============ ========= ================================================= ======== =======
+Run Level        Commit    Verdict                                           Wall     Peak
+=== ============ ========= ================================================= ======== =======
+1   base cluster 8c149ca   SIGNOFF PASS, 27 passed                           49 min   34.0 GB
+2   base top     3a5a6ec   SIGNOFF FAIL, 26 passed; failed: crossings,       108 min  30.3 GB
+                           levels; open: ir
+=== ============ ========= ================================================= ======== =======
+
+The base cluster's layout is that of the freeze, and its figures are those
+of its earlier runs: setup +29.7 ps (SS func), hold +4.2 ps (FF), 70.0 mW,
+drop 0.50%. The base top on the mended RTL reads setup +20.6 ps (SS func),
+hold +16.7 ps (FF func), 432.69 mW, 12.006 hot-store visits a cycle in the
+bench, 27 of 30 mutants and 18 of 20 control mutants killed, 100% of lines
+and 98.8% of branches covered. Its run ran beside the own checks and CI.
+
+Run 2 failed on two items that the layout does not decide:
+
+::
+
+   fail static/u_cluster*.res_data[26]: u_cluster*.res_data[26], u_cluster*.res_data[27]:
+        matches no crossing that an earlier entry has not taken
+   fail cdu_cluster: build/signoff/cdu_cluster/report.json says PASS, but changed since:
+        rtl/common/cdu_reset_sync.sv, rtl/top/cdu.sv, rtl/top/cdu_dispatcher.sv, rtl/top/cdu_regs.sv
+
+The merge writes the cluster field, bits 27:26, itself and reads it from no
+cluster, so only bits 28 to 31 of each cluster's result bus cross, all 16 of
+them into ``held_data`` (``crossings/crossings.tsv``), and no live bit does.
+The entry names bits 28 to 31 from ``3572d91``. The cluster's report came
+from run 1 at ``8c149ca``, whose testbench runs read the top's RTL before
+the mend. Neither run was repeated. The drop is the ``tool:`` row's 3.71%
+VDD and 3.62% VSS at ``u_cluster0``.

@@ -58,6 +58,12 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 46   ECO A cluster sign-off   9213501   +22.29       0          +4.19        n/a     0     13,347    eco_gates.rst
 47   ECO A+B top sign-off     9213501   +18.88       0          +14.82       n/a     0     6,473     eco_gates.rst
 48   ECO A top sign-off       9213501   +18.69       0          +14.82       n/a     0     6,469     eco_gates.rst
+49   top routed, mended RTL   86004cf   +20.70       0          +20.01       n/a     0     n/a       design_faults.rst
+50   ECO A top, port 1        86004cf   -25.80 (6)   -38.17     +19.84       n/a     0     n/a       design_faults.rst
+51   ECO A top, port 2        86004cf   +20.69       0          +19.99       n/a     0     n/a       design_faults.rst
+52   ECO A+B top, port        86004cf   +20.68       0          +5.94        n/a     0     n/a       design_faults.rst
+53   cluster sign-off, whole  8c149ca   +29.73       0          +4.19        n/a     0     13,331    design_faults.rst
+54   top sign-off, whole (7)  3a5a6ec   +20.60       0          +16.66       n/a     0     6,354     design_faults.rst
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
@@ -75,3 +81,8 @@ sign-off, on the router's own extraction (``runs/closure.rst``, section 3).
 (5) Started before the ECO A cluster's report existed, which its power,
 drop and level checks read: those three ended in an error and every other
 check passed (``runs/eco_gates.rst``, section 5).
+(6) Routed, before the repair that took the change to 326 cells; rows 49
+to 52 are the flow's own reports after routing and fill, at 86004cf's
+layouts. (7) SIGNOFF FAIL on crossings (an entry that named two bits with no
+crossing) and levels (the cluster's report predated the mended top RTL that
+its bench reads); open on ir (``runs/design_faults.rst``, section 4).

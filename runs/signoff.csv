@@ -1,18 +1,18 @@
 name,figure,value
-cdu,bench_hot_visits_per_cycle,12.065
-cdu,cell_area_um2,6446.23
+cdu,bench_hot_visits_per_cycle,12.006
+cdu,cell_area_um2,6354.43
 cdu,core_area_um2,287444
 cdu,die_area_um2,289947
 cdu,excepted_endpoints,6882
 cdu,exceptions,8
-cdu,hold_slack_ns,0.014819
+cdu,hold_slack_ns,0.016661
 cdu,max_delays_ns,4.909
 cdu,period_ns,0.909
-cdu,power_mw,433.163
-cdu,setup_slack_ns,0.038342
-cdu,synth_cells,24761
+cdu,power_mw,432.693
+cdu,setup_slack_ns,0.020604
+cdu,synth_cells,24722
 cdu,timed_endpoints,24742
-cdu,wire_length_um,848868
+cdu,wire_length_um,840334
 cdu-eco_a,bench_hot_visits_per_cycle,12.065
 cdu-eco_a,cell_area_um2,6469.28
 cdu-eco_a,core_area_um2,287444
