@@ -130,6 +130,8 @@ Run Level        Commit    Verdict                                           Wal
 1   base cluster 8c149ca   SIGNOFF PASS, 27 passed                           49 min   34.0 GB
 2   base top     3a5a6ec   SIGNOFF FAIL, 26 passed; failed: crossings,       108 min  30.3 GB
                            levels; open: ir
+3   ECO A        004c585   SIGNOFF PASS, 29 passed                           31 min   32.0 GB
+    cluster
 === ============ ========= ================================================= ======== =======
 
 The base cluster's layout is that of the freeze, and its figures are those
@@ -138,6 +140,8 @@ drop 0.50%. The base top on the mended RTL reads setup +20.6 ps (SS func),
 hold +16.7 ps (FF func), 432.69 mW, 12.006 hot-store visits a cycle in the
 bench, 27 of 30 mutants and 18 of 20 control mutants killed, 100% of lines
 and 98.8% of branches covered. Its run ran beside the own checks and CI.
+The ECO A cluster reads setup +21.8 ps, hold +4.2 ps, 70.05 mW and 0.50%,
+with 107 changed cells in the frozen check's count, and ran beside CI.
 
 Run 2 failed on two items that the layout does not decide:
 

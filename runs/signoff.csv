@@ -56,17 +56,17 @@ cdu_cluster,setup_slack_ns,0.029726
 cdu_cluster,synth_cells,63186
 cdu_cluster,timed_endpoints,87930
 cdu_cluster,wire_length_um,367044
-cdu_cluster-eco_a,bench_hot_visits_per_cycle,12.065
-cdu_cluster-eco_a,cell_area_um2,13346.5
+cdu_cluster-eco_a,bench_hot_visits_per_cycle,12.006
+cdu_cluster-eco_a,cell_area_um2,13346
 cdu_cluster-eco_a,core_area_um2,27042.7
 cdu_cluster-eco_a,die_area_um2,27759.3
-cdu_cluster-eco_a,eco_cells_changed,112
+cdu_cluster-eco_a,eco_cells_changed,107
 cdu_cluster-eco_a,excepted_endpoints,0
 cdu_cluster-eco_a,exceptions,2
 cdu_cluster-eco_a,hold_slack_ns,0.004186
 cdu_cluster-eco_a,period_ns,0.909
-cdu_cluster-eco_a,power_mw,70.0567
-cdu_cluster-eco_a,setup_slack_ns,0.022286
-cdu_cluster-eco_a,synth_cells,63349
+cdu_cluster-eco_a,power_mw,70.0465
+cdu_cluster-eco_a,setup_slack_ns,0.021778
+cdu_cluster-eco_a,synth_cells,63314
 cdu_cluster-eco_a,timed_endpoints,88026
-cdu_cluster-eco_a,wire_length_um,369511
+cdu_cluster-eco_a,wire_length_um,369474
