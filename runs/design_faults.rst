@@ -132,6 +132,7 @@ Run Level        Commit    Verdict                                           Wal
                            levels; open: ir
 3   ECO A        004c585   SIGNOFF PASS, 29 passed                           31 min   32.0 GB
     cluster
+4   ECO A top    082bc88   SIGNOFF OPEN, 29 passed; open: ir                 100 min  37.0 GB
 === ============ ========= ================================================= ======== =======
 
 The base cluster's layout is that of the freeze, and its figures are those
@@ -141,7 +142,12 @@ hold +16.7 ps (FF func), 432.69 mW, 12.006 hot-store visits a cycle in the
 bench, 27 of 30 mutants and 18 of 20 control mutants killed, 100% of lines
 and 98.8% of branches covered. Its run ran beside the own checks and CI.
 The ECO A cluster reads setup +21.8 ps, hold +4.2 ps, 70.05 mW and 0.50%,
-with 107 changed cells in the frozen check's count, and ran beside CI.
+with 107 changed cells in the frozen check's count, and ran beside CI. The
+ECO A top reads setup +20.8 ps (SS func), hold +14.1 ps (FF shift),
+432.93 mW and 178 changed cells of 231, and passes crossings with the entry
+of bits 28 to 31 (4 of 4 items). Its drop is the ``tool:`` row's 3.71% VDD
+and 3.62% VSS at ``u_cluster0``. The ECO A+B top had no whole run on these
+layouts.
 
 Run 2 failed on two items that the layout does not decide:
 
@@ -159,3 +165,8 @@ The entry names bits 28 to 31 from ``3572d91``. The cluster's report came
 from run 1 at ``8c149ca``, whose testbench runs read the top's RTL before
 the mend. Neither run was repeated. The drop is the ``tool:`` row's 3.71%
 VDD and 3.62% VSS at ``u_cluster0``.
+
+A first whole run of the ECO A top at ``79247e0`` stopped after 32 minutes
+in its drop check when the disk filled (the hand-off folders were being
+written beside it); it was started again at ``082bc88`` once space was
+freed.

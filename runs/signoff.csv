@@ -13,21 +13,21 @@ cdu,setup_slack_ns,0.020604
 cdu,synth_cells,24722
 cdu,timed_endpoints,24742
 cdu,wire_length_um,840334
-cdu-eco_a,bench_hot_visits_per_cycle,12.065
-cdu-eco_a,cell_area_um2,6469.28
+cdu-eco_a,bench_hot_visits_per_cycle,12.006
+cdu-eco_a,cell_area_um2,6377.7
 cdu-eco_a,core_area_um2,287444
 cdu-eco_a,die_area_um2,289947
-cdu-eco_a,eco_cells_changed,179
+cdu-eco_a,eco_cells_changed,178
 cdu-eco_a,excepted_endpoints,6907
 cdu-eco_a,exceptions,8
-cdu-eco_a,hold_slack_ns,0.014822
+cdu-eco_a,hold_slack_ns,0.014138
 cdu-eco_a,max_delays_ns,4.909
 cdu-eco_a,period_ns,0.909
-cdu-eco_a,power_mw,433.44
-cdu-eco_a,setup_slack_ns,0.018687
-cdu-eco_a,synth_cells,24792
+cdu-eco_a,power_mw,432.926
+cdu-eco_a,setup_slack_ns,0.020758
+cdu-eco_a,synth_cells,24881
 cdu-eco_a,timed_endpoints,24849
-cdu-eco_a,wire_length_um,854625
+cdu-eco_a,wire_length_um,845422
 cdu-eco_ab,bench_hot_visits_per_cycle,12.065
 cdu-eco_ab,cell_area_um2,6473
 cdu-eco_ab,core_area_um2,287444
