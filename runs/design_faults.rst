@@ -169,4 +169,6 @@ VDD and 3.62% VSS at ``u_cluster0``.
 A first whole run of the ECO A top at ``79247e0`` stopped after 32 minutes
 in its drop check when the disk filled (the hand-off folders were being
 written beside it); it was started again at ``082bc88`` once space was
-freed.
+freed. A whole run of the ECO A+B top at ``e7e6e5e``, started beside CI, was
+stopped after 12 minutes by the session's memory guard (under 1.5 GB free)
+and was not repeated.
