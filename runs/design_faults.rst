@@ -161,7 +161,10 @@ Run 2 failed on two items that the layout does not decide:
 The merge writes the cluster field, bits 27:26, itself and reads it from no
 cluster, so only bits 28 to 31 of each cluster's result bus cross, all 16 of
 them into ``held_data`` (``crossings/crossings.tsv``), and no live bit does.
-The entry names bits 28 to 31 from ``3572d91``. The cluster's report came
+The entry names bits 28 to 31 from ``3572d91``. With it, crossings passed
+in the ECO A top's whole run and, run alone (``--only crossings``, about 4
+minutes each) at ``686270d``, on the base top and the ECO A+B top: 4 of 4
+items each, and the same 16 crossings of bits 28 to 31. The cluster's report came
 from run 1 at ``8c149ca``, whose testbench runs read the top's RTL before
 the mend. Neither run was repeated. The drop is the ``tool:`` row's 3.71%
 VDD and 3.62% VSS at ``u_cluster0``.
