@@ -133,6 +133,7 @@ Run Level        Commit    Verdict                                           Wal
 3   ECO A        004c585   SIGNOFF PASS, 29 passed                           31 min   32.0 GB
     cluster
 4   ECO A top    082bc88   SIGNOFF OPEN, 29 passed; open: ir                 100 min  37.0 GB
+5   base cluster 2292304   SIGNOFF PASS, 27 passed                           19 min   33.2 GB
 === ============ ========= ================================================= ======== =======
 
 The base cluster's layout is that of the freeze, and its figures are those
@@ -166,7 +167,9 @@ in the ECO A top's whole run and, run alone (``--only crossings``, about 4
 minutes each) at ``686270d``, on the base top and the ECO A+B top: 4 of 4
 items each, and the same 16 crossings of bits 28 to 31. The cluster's report came
 from run 1 at ``8c149ca``, whose testbench runs read the top's RTL before
-the mend. Neither run was repeated. The drop is the ``tool:`` row's 3.71%
+the mend. Run 5 repeated the cluster's run on the mended RTL, alone on the
+machine, and levels alone (``--only levels``) then passed on the base top.
+The base top's whole run was not repeated. The drop is the ``tool:`` row's 3.71%
 VDD and 3.62% VSS at ``u_cluster0``.
 
 A first whole run of the ECO A top at ``79247e0`` stopped after 32 minutes

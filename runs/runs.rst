@@ -66,6 +66,7 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 54   top sign-off, whole (7)  3a5a6ec   +20.60       0          +16.66       n/a     0     6,354     design_faults.rst
 55   ECO A cluster sign-off   004c585   +21.78       0          +4.19        n/a     0     13,346    design_faults.rst
 56   ECO A top sign-off       082bc88   +20.76       0          +14.14       n/a     0     6,378     design_faults.rst
+57   cluster sign-off, whole  2292304   +29.73       0          +4.19        n/a     0     13,331    design_faults.rst
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the

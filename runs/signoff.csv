@@ -43,7 +43,7 @@ cdu-eco_ab,setup_slack_ns,0.018876
 cdu-eco_ab,synth_cells,24874
 cdu-eco_ab,timed_endpoints,24867
 cdu-eco_ab,wire_length_um,855890
-cdu_cluster,bench_hot_visits_per_cycle,12.065
+cdu_cluster,bench_hot_visits_per_cycle,12.006
 cdu_cluster,cell_area_um2,13331.4
 cdu_cluster,core_area_um2,27042.7
 cdu_cluster,die_area_um2,27759.3
@@ -51,7 +51,7 @@ cdu_cluster,excepted_endpoints,0
 cdu_cluster,exceptions,2
 cdu_cluster,hold_slack_ns,0.004186
 cdu_cluster,period_ns,0.909
-cdu_cluster,power_mw,70.0027
+cdu_cluster,power_mw,69.9953
 cdu_cluster,setup_slack_ns,0.029726
 cdu_cluster,synth_cells,63186
 cdu_cluster,timed_endpoints,87930
