@@ -79,6 +79,31 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 
 # ------------------------------------------------------------------------------
+# Slew and capacitance limits
+# ------------------------------------------------------------------------------
+
+# The Liberty's pin limits and the constraints' max transition, on every
+# pin of both levels; the list of pins over a limit goes to a file
+set limits_report $::env(CHECK_DIR)/flat_limits_$key_suffix.txt
+sta::redirect_file_begin $limits_report
+report_check_types -max_slew -max_capacitance -violators -digits 1
+sta::redirect_file_end
+set slew_over     [sta::max_slew_violation_count]
+set capacity_over [sta::max_capacitance_violation_count]
+if {[is_number $slew_over]} {
+    judge flat_slew_$key_suffix [expr {$slew_over == 0}] \
+        "$slew_over pins over their slew limit ($label, list in $limits_report)"
+} else {
+    unreadable flat_slew_$key_suffix "no count of slew limit misses ($slew_over)"
+}
+if {[is_number $capacity_over]} {
+    judge flat_capacitance_$key_suffix [expr {$capacity_over == 0}] \
+        "$capacity_over pins over their capacitance limit ($label, list in $limits_report)"
+} else {
+    unreadable flat_capacitance_$key_suffix "no count of capacitance limit misses ($capacity_over)"
+}
+
+# ------------------------------------------------------------------------------
 # Reset pin to the AXI4-Lite readies and valids
 # ------------------------------------------------------------------------------
 
