@@ -509,8 +509,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
     set value [gates::pin $rdata_mux $value_pin]
     set value_driver [gates::driver $value]
     if {$value_driver ne "NULL" && [sticky::kind $value_driver] eq "INV" && [llength [$value getITerms]] == 2} {
-        # The value's inverter goes, since the OAI21 takes its input
-        set read_value [gates::out [gates::cell OAI21xp33_ASAP7_75t_R eco_b_read_value_$bit \
+        # The value's inverter goes, since the OAI21 takes its input. It
+        # drives the wire to the read data mux (about 8 fF), on which the
+        # xp33 size gave 0.37 ns of slew at SS against the limit of 0.32
+        set read_value [gates::out [gates::cell OAI21xp5_ASAP7_75t_R eco_b_read_value_$bit \
             [list A1 $status_unselected A2 eco_b_status_n_$bit B [gates::pin $value_driver A] \
                   Y eco_b_read_value_$bit]]]
         gates::move_pin $rdata_mux $value_pin $read_value
