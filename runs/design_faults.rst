@@ -10,7 +10,10 @@ the same pass. The base top was laid out again from its mended RTL, the ECO
 A cluster took the mended lane as a netlist update on the unchanged base
 cluster, and both gate patches of the top were ported to the new base top.
 Figures are from the flow's logs and ``make eco-report`` in the build of
-``86004cf``, whose layouts are those of every later commit of this record.
+``86004cf``, whose layouts are those of every later commit of this record
+but one: the ECO A+B top was routed again at ``b47bb15`` with larger
+read-value cells, after its whole sign-off run failed on their slew
+(section 5).
 
 1 Faults and Mends
 ==================
@@ -81,6 +84,7 @@ base top, new run    new layout              +20.70, +20.01   0
 ECO A cluster        107 of 350              +20.99, +5.12    0
 ECO A top            178 of 231              +20.69, +19.99   0
 ECO A+B top          32 of 231               +20.68, +5.94    0
+ECO A+B top, b47bb15 32 of 231               +20.68, +5.93    0
 ==================== ======================= ================ ===============
 
 The ECO A cluster's netlist update adds 95 cells, removes 11 and resizes
@@ -134,6 +138,10 @@ Run Level        Commit    Verdict                                           Wal
     cluster
 4   ECO A top    082bc88   SIGNOFF OPEN, 29 passed; open: ir                 100 min  37.0 GB
 5   base cluster 2292304   SIGNOFF PASS, 27 passed                           19 min   33.2 GB
+6   ECO A+B top  5a51faa   SIGNOFF FAIL, 28 passed; failed: electrical;      100 min  32.5 GB
+                           open: ir
+7   base top     5a51faa   SIGNOFF OPEN, 28 passed; open: ir                 90 min   30.6 GB
+8   ECO A+B top  b47bb15   SIGNOFF OPEN, 29 passed; open: ir                 97 min   33.3 GB
 === ============ ========= ================================================= ======== =======
 
 The base cluster's layout is that of the freeze, and its figures are those
@@ -147,8 +155,18 @@ with 107 changed cells in the frozen check's count, and ran beside CI. The
 ECO A top reads setup +20.8 ps (SS func), hold +14.1 ps (FF shift),
 432.93 mW and 178 changed cells of 231, and passes crossings with the entry
 of bits 28 to 31 (4 of 4 items). Its drop is the ``tool:`` row's 3.71% VDD
-and 3.62% VSS at ``u_cluster0``. The ECO A+B top had no whole run on these
-layouts.
+and 3.62% VSS at ``u_cluster0``.
+
+Runs 6 to 8 ran alone on the machine, each beside nothing heavier than the
+ECO A+B top's own checks and hand-off. Run 7 is the base top's whole run
+with the entry of bits 28 to 31 and the cluster report of run 5: it passes
+crossings (4 of 4 items, the same 16 crossings) and levels, and every other
+check but the drop. It reads setup +20.6 ps (SS func, ``pt_w_data[249]``
+into the pass-through), hold +16.7 ps (FF func, ``pt_w_data[51]``),
+432.66 mW and 12.006 hot-store visits a cycle; the worst slew at SS is
+109.6 ps against 320 ps. Its drop is the ``tool:`` row's 3.71% VDD and
+3.62% VSS at ``u_cluster0``. Run 6 and run 8 are the ECO A+B top
+(section 5).
 
 Run 2 failed on two items that the layout does not decide:
 
@@ -176,5 +194,60 @@ A first whole run of the ECO A top at ``79247e0`` stopped after 32 minutes
 in its drop check when the disk filled (the hand-off folders were being
 written beside it); it was started again at ``082bc88`` once space was
 freed. A whole run of the ECO A+B top at ``e7e6e5e``, started beside CI, was
-stopped after 12 minutes by the session's memory guard (under 1.5 GB free)
-and was not repeated.
+stopped after 12 minutes by the session's memory guard (under 1.5 GB free);
+runs 6 and 8 took its place.
+
+5 ECO B Read-Value Slew
+=======================
+
+Run 6, the ECO A+B top's first whole run on these layouts, failed the
+electrical check at SS in both modes: three of the ECO B patch's cells, the
+OAI21xp33 that forms the read value of bits 5 to 7 from the status flop
+and the base's read value of those bits, drive the wire to the read data
+mux (about 8.3 fF), and their output slew exceeds the Liberty limit::
+
+   fail slew/func/SS: 6 pins over; worst _32684_/B2 0.3741 ns (at most 0.32),
+        eco_b_read_value_3/Y 0.374 ns (at most 0.32)
+   pass capacitance/func/SS: 0 pins over; worst eco_b_read_value_3/Y 8.273 fF (at most 23.04)
+
+The flow's final report of that layout listed the same six pins (up to
+391.9 ps on its own extraction), but no check of the project judged a data
+pin's slew: the flat timing check judged setup, hold and clock slew only.
+Since ``0eaf3b4`` it also counts the pins over their slew and capacitance
+limits at each corner and mode (``flow/check_flat_timing.tcl``), and it
+fails on the layout of run 6:
+
+::
+
+   FAIL  flat_slew_SS_func    6 pins over their slew limit (SS func)
+   FAIL  flat_slew_SS_shift   6 pins over their slew limit (SS shift)
+
+The base top and the ECO A top pass it at SS and FF.
+
+The mend (``b47bb15``) gives the three cells size xp5, of the same
+footprint; the other ECO B cells and the change's count stay as they were
+(29 added, 3 removed, 32 of 231). The rerouted top reads setup +20.68 ps
+and hold +5.93 ps in the flow's final report, with no pin over a limit, and
+``make eco-checks-eco_ab`` passes (flat setup +10.4 ps at SS func, hold
++5.1 ps at FF shift, no pin over a limit, clock slew at most 51.2 ps), as
+do its equivalence (proved) and change report. Run 8 is the whole run of
+this layout.
+
+Run 8 passed every check but the drop, electrical included: the worst slew
+at SS is now 308.9 ps at ``eco_b_status_next_1/C`` (the ``overflow_q[1]``
+flop's output into the sticky bit's next-state gate), against 320 ps, and
+the read values drive 8.3 fF. It reads setup +20.45 ps (SS func,
+``pt_w_data[249]``), hold +0.98 ps (FF func), 432.94 mW and 32 changed
+cells of 231 in the frozen check's count, with the frozen ports, pins, pin
+order, outline and clock tree unchanged. Crossings passed 4 of 4 items and
+levels passed on the ECO A cluster's report of run 3. The drop is the
+``tool:`` row's 3.71% VDD and 3.62% VSS at ``u_cluster0``.
+
+The smallest hold margin of the ECO A+B top is the ECO B read path of
+``STATUS`` bit 4 at FF (from ``u_counters.overflow_status[0]`` through
+``eco_b_read_status_0`` and ``eco_b_read_value_0`` into
+``u_regs.s_axi_rdata[4]``): +0.98 ps in run 6, where the flow's report and
+the flat timing check read +5.9 ps on the router's extraction, and +0.98 ps again in run 8. The
+mend does not touch that path. It passes, with the least margin of any
+level; the 5 ps between the flow's figure and the sign-off's were not
+traced to their cause.

@@ -98,18 +98,21 @@ minutes in two sessions side by side. A writing session of the top holds
 self-test took 9 minutes, and that of both late folders 9 minutes, two
 sessions side by side. ``make handoff check-handoff-sdc`` at ``2a2123b``,
 with the folders written afresh, passed all 36 files and the self-test in
-14 minutes.
+14 minutes. After the ECO A+B top was routed again with larger read-value
+cells (``b47bb15``), ``make handoff-eco_ab check-handoff-sdc-eco_ab`` wrote
+that folder afresh in 7 minutes and passed its 12 files in 8, with no
+difference at the printed 4 digits.
 
 4 Not Checked
 =============
 
-``make check-handoff`` was not run to a verdict, since this build folder
-holds no sign-off report. Given the base cluster's report of a sign-off run
-on a byte-identical cluster (its recorded checksums of the cluster's DEF,
-GDS and constraints equal this build's), it fails for want of the top's
-report. ``flow/check_handoff.py`` given that report and the cluster's files
-alone classed the six cluster SDC files as written from the signed-off
-constraints and passed.
+``make check-handoff`` as one target, with its self-test, was not run.
+Its three folder checks were: ``make check-handoff-base
+check-handoff-eco_a check-handoff-eco_ab`` at ``b47bb15`` passed against
+the reports of the last whole runs of each level (base top at ``5a51faa``,
+ECO A+B top at ``b47bb15``, the others as before). In each folder 6 files
+are as signed off, 12 (the SDC files) are written from signed-off sources
+and 12 are read by no sign-off run, with no failure.
 
 The sign-off extracts its own parasitics, and on them it chose other
 registers than the hand-off SDC names, which is timed on the router's SPEF.

@@ -67,6 +67,10 @@ Run  Level and stage          Commit    WNS (ps)     TNS (ps)   Hold         Ove
 55   ECO A cluster sign-off   004c585   +21.78       0          +4.19        n/a     0     13,346    design_faults.rst
 56   ECO A top sign-off       082bc88   +20.76       0          +14.14       n/a     0     6,378     design_faults.rst
 57   cluster sign-off, whole  2292304   +29.73       0          +4.19        n/a     0     13,331    design_faults.rst
+58   ECO A+B top sign-off (8) 5a51faa   +20.45       0          +0.98        n/a     0     6,382     design_faults.rst
+59   top sign-off, whole      5a51faa   +20.60       0          +16.66       n/a     0     6,354     design_faults.rst
+60   ECO A+B top, xp5 reroute b47bb15   +20.68       0          +5.93        n/a     0     n/a       design_faults.rst
+61   ECO A+B top sign-off     b47bb15   +20.45       0          +0.98        n/a     0     6,382     design_faults.rst
 ==== ======================== ========= ============ ========== ============ ======= ===== ========= ==========================
 
 (1) Global-route estimate: 14 gcell edges over by one track, all in the
@@ -89,3 +93,5 @@ to 52 are the flow's own reports after routing and fill, at 86004cf's
 layouts. (7) SIGNOFF FAIL on crossings (an entry that named two bits with no
 crossing) and levels (the cluster's report predated the mended top RTL that
 its bench reads); open on ir (``runs/design_faults.rst``, section 4).
+(8) SIGNOFF FAIL on electrical: six pins of the ECO B read values over the
+slew limit at SS (``runs/design_faults.rst``, section 5); open on ir.

@@ -8,7 +8,7 @@ cdu,exceptions,8
 cdu,hold_slack_ns,0.016661
 cdu,max_delays_ns,4.909
 cdu,period_ns,0.909
-cdu,power_mw,432.693
+cdu,power_mw,432.663
 cdu,setup_slack_ns,0.020604
 cdu,synth_cells,24722
 cdu,timed_endpoints,24742
@@ -28,21 +28,21 @@ cdu-eco_a,setup_slack_ns,0.020758
 cdu-eco_a,synth_cells,24881
 cdu-eco_a,timed_endpoints,24849
 cdu-eco_a,wire_length_um,845422
-cdu-eco_ab,bench_hot_visits_per_cycle,12.065
-cdu-eco_ab,cell_area_um2,6473
+cdu-eco_ab,bench_hot_visits_per_cycle,12.006
+cdu-eco_ab,cell_area_um2,6381.75
 cdu-eco_ab,core_area_um2,287444
 cdu-eco_ab,die_area_um2,289947
-cdu-eco_ab,eco_cells_changed,29
+cdu-eco_ab,eco_cells_changed,32
 cdu-eco_ab,excepted_endpoints,6913
 cdu-eco_ab,exceptions,8
-cdu-eco_ab,hold_slack_ns,0.014815
+cdu-eco_ab,hold_slack_ns,0.000981
 cdu-eco_ab,max_delays_ns,4.909
 cdu-eco_ab,period_ns,0.909
-cdu-eco_ab,power_mw,433.451
-cdu-eco_ab,setup_slack_ns,0.018876
-cdu-eco_ab,synth_cells,24874
+cdu-eco_ab,power_mw,432.937
+cdu-eco_ab,setup_slack_ns,0.02045
+cdu-eco_ab,synth_cells,24796
 cdu-eco_ab,timed_endpoints,24867
-cdu-eco_ab,wire_length_um,855890
+cdu-eco_ab,wire_length_um,846706
 cdu_cluster,bench_hot_visits_per_cycle,12.006
 cdu_cluster,cell_area_um2,13331.4
 cdu_cluster,core_area_um2,27042.7
